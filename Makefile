@@ -44,7 +44,7 @@ flow-top:
 signoff-early: flow-partition
 	$(SIGNOFF) run signoff/cws_partition.toml --early $(PARTITION)/3_place.odb -j $(JOBS) \
 	  --out build/signoff/cws_partition.early
-	$(MAKE) -C flow top-synth top-views
+	$(MAKE) -C flow top-synth top-views PARTITION_STAGE=3_place
 	$(SIGNOFF) run signoff/cws_top.toml --early $(TOP)/1_2_yosys.v -j $(JOBS) \
 	  --out build/signoff/cws_top.early
 

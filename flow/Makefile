@@ -33,7 +33,8 @@ image = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/lib/images.tcl \
 # the whole flow library
 LIB := $(wildcard lib/*.tcl)
 
-.PHONY: all partition partition-synth partition-floorplan partition-place partition-clean
+.PHONY: all partition partition-synth partition-floorplan partition-place partition-cts \
+        partition-route partition-final partition-clean
 
 all: partition
 
@@ -41,18 +42,21 @@ all: partition
 
 PARTITION     := $(WORK_HOME)/results/asap7/cws_partition/base
 PARTITION_RTL := $(addprefix $(ROOT)/rtl/, \
-  $(shell sed -n 's/^ *\(cws_[a-z0-9_]*\.sv\).*/\1/p' cws_partition/config.mk))
+  $(shell sed -n 's/^ *\(cws_[a-z0-9_]*\.sv\).*/\1/p' cws_partition/synth.mk))
 PARTITION_SDC := $(ROOT)/constraints/cws_partition.func.sdc \
                  $(ROOT)/constraints/cws_partition.shift.sdc
 
-partition: partition-place
+partition: partition-final
 partition-synth: $(PARTITION)/1_synth.ok
 partition-floorplan: $(PARTITION)/2_floorplan.odb
 partition-place: $(PARTITION)/3_place.ok
+partition-cts: $(PARTITION)/4_cts.odb
+partition-route: $(PARTITION)/5_route.odb
+partition-final: $(PARTITION)/6_final.odb
 
 # ORFS takes the clock period from the functional SDC and synthesises again
 # when that file changes, so the SDC is an input of this stage too.
-$(PARTITION)/1_synth.odb: $(PARTITION_RTL) $(word 1,$(PARTITION_SDC)) cws_partition/config.mk
+$(PARTITION)/1_synth.odb: $(PARTITION_RTL) $(word 1,$(PARTITION_SDC)) cws_partition/synth.mk
 	$(call orfs,cws_partition) clean_synth
 	$(call orfs,cws_partition) synth
 
@@ -62,15 +66,15 @@ $(PARTITION)/1_synth.ok: $(PARTITION)/1_synth.odb $(PARTITION_SDC) \
 	$(call constraints,cws_partition,1_synth.odb,$(PARTITION_SDC))
 	touch $@
 
-$(PARTITION)/2_floorplan.odb: $(PARTITION)/1_synth.ok \
+$(PARTITION)/2_floorplan.odb: $(PARTITION)/1_synth.ok cws_partition/config.mk \
     $(addprefix lib/,scan.tcl floorplan.tcl checks.tcl check_grid.tcl) \
     $(addprefix cws_partition/,setup.tcl floorplan.tcl tapcell.tcl pdn.tcl)
 	$(call orfs,cws_partition) clean_floorplan
 	$(call orfs,cws_partition) floorplan
 	$(call image,cws_partition,2_floorplan.odb)
 
-$(PARTITION)/3_place.odb: $(PARTITION)/2_floorplan.odb lib/report.tcl \
-    $(addprefix cws_partition/,resize.tcl place.tcl)
+$(PARTITION)/3_place.odb: $(PARTITION)/2_floorplan.odb lib/report.tcl lib/scan.tcl \
+    $(addprefix cws_partition/,scan_chains.tcl resize.tcl place.tcl)
 	$(call orfs,cws_partition) clean_place
 	$(call orfs,cws_partition) place
 	$(call image,cws_partition,3_place.odb)
@@ -79,6 +83,21 @@ $(PARTITION)/3_place.ok: $(PARTITION)/3_place.odb $(PARTITION_SDC)
 	rm -f $@
 	$(call constraints,cws_partition,3_place.odb,$(PARTITION_SDC))
 	touch $@
+
+$(PARTITION)/4_cts.odb: $(PARTITION)/3_place.ok lib/clock.tcl \
+    $(addprefix cws_partition/,cts_pre.tcl cts_post.tcl)
+	$(call orfs,cws_partition) clean_cts
+	$(call orfs,cws_partition) cts
+	$(call image,cws_partition,4_cts.odb)
+
+$(PARTITION)/5_route.odb: $(PARTITION)/4_cts.odb cws_partition/grt_pre.tcl
+	$(call orfs,cws_partition) clean_route
+	$(call orfs,cws_partition) route
+
+$(PARTITION)/6_final.odb: $(PARTITION)/5_route.odb
+	$(call orfs,cws_partition) clean_finish
+	$(call orfs,cws_partition) finish
+	$(call image,cws_partition,6_final.odb)
 
 partition-clean:
 	$(call orfs,cws_partition) clean_all

@@ -1,6 +1,11 @@
 include = "signoff/cws_partition.limits.toml"
 design = "designs/cws_partition.json"
 
+[files]
+synth = "build/flow/results/asap7/cws_partition/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/cws_partition/base/6_final.odb"
+gds = "build/flow/results/asap7/cws_partition/base/6_final.gds"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
@@ -57,3 +62,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
+
+# peak load: the sustained run's steady state, all partitions searching 8x8 blocks with loads alongside
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -1,6 +1,11 @@
 include = "signoff/cws_top.limits.toml"
 design = "designs/cws_top.json"
 
+[files]
+synth = "build/flow_top/results/asap7/cws_top/base/1_2_yosys.v"
+odb = "build/flow_top/results/asap7/cws_top/base/6_final.odb"
+gds = "build/flow_top/results/asap7/cws_top/base/6_final.gds"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
@@ -9,9 +14,10 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
-# the hardened partition, by its placed abstract and timing views (estimates until it is routed)
+# the hardened partition, by its routed abstract, GDS and timing views
 [[macro]]
 name = "cws_partition"
+gds = "build/flow/results/asap7/cws_partition/base/6_final.gds"
 lef = "build/flow_top/results/asap7/cws_partition/base/cws_partition.lef"
 lib = { slow = "build/flow_top/results/asap7/cws_partition/base/cws_partition_slow.lib", typical = "build/flow_top/results/asap7/cws_partition/base/cws_partition_typ.lib", fast = "build/flow_top/results/asap7/cws_partition/base/cws_partition_fast.lib" }
 
@@ -60,7 +66,11 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # each bump as its pad footprint on its strap, from flow/cws_top/bump_plan.py --toml
+# peak load: the sustained run's steady state, all partitions searching 8x8 blocks with loads alongside
 [power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 sources.VDD = [
   ["M9", 16.000, 21.000],
   ["M9", 16.000, 24.500],

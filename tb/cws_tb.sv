@@ -506,6 +506,7 @@ module cws_tb;
 
   expect_t expect_queue [$];
   longint rx_time [$];
+  realtime rx_ns [$];
   logic [63:0] rx_data [$];
   int rx_match [$];
   int rx_ready_percent = 100;
@@ -534,6 +535,7 @@ module cws_tb;
         fail($sformatf("result %0d is %s, expected %s", rx_data.size(), describe(got), describe(e.data)));
     end
     rx_time.push_back(cycle);
+    rx_ns.push_back($realtime);
     rx_data.push_back(got);
     rx_match.push_back((primary ? 1 : 0) + (alternative ? 2 : 0));
   endtask
@@ -2070,6 +2072,9 @@ module cws_tb;
     figure = 64.0 * (last - 4) * 1000.0 / real'(cycles);
     $display("workload: %0d blocks, window from block 4 to block %0d, %0d cycles", case_blocks, last, cycles);
     $display("FIGURE pixels_per_kilocycle %0.2f", figure);
+    // the same window in time, for the power analysis of the peak load
+    $display("FIGURE steady_from_ns %0.1f", rx_ns[4]);
+    $display("FIGURE steady_to_ns %0.1f", rx_ns[last]);
     if (figure < 1777.0) fail($sformatf("throughput %0.2f pixels per kilocycle is below 1777", figure));
   endtask
 

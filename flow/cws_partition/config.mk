@@ -8,37 +8,8 @@ export CWS_BLOCK_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 export CWS_FLOW_DIR  := $(abspath $(CWS_BLOCK_DIR)/..)
 export CWS_ROOT      := $(abspath $(CWS_FLOW_DIR)/..)
 
-# Sources
-export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(addprefix $(CWS_ROOT)/rtl/, \
-  cws_pkg.sv \
-  cws_clock_gate.sv \
-  cws_sram_64x256.sv \
-  cws_bank_store.sv \
-  cws_mask_derive.sv \
-  cws_blend_lane.sv \
-  cws_satd.sv \
-  cws_cost.sv \
-  cws_partition.sv)
-
-# The flow times the functional mode; the checks in flow/Makefile read both.
-export SDC_FILE = $(CWS_ROOT)/constraints/cws_partition.func.sdc
-
-# Bank SRAMs
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-
-# Synthesis
-# LVT comes first, so flops and clock buffers are LVT. SLVT may take at most
-# 35% of the cells; placement checks that after its own repairs.
-export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT SLVT
-export ABC_CLOCK_PERIOD_IN_PS  = 892
-export ABC_AREA                = 0
-export ADDER_MAP_FILE          =
-export SYNTH_ARGS              = -noabc
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Sources and synthesis, the only settings that synthesis reads
+include $(CWS_BLOCK_DIR)/synth.mk
 
 # Corners after synthesis; the SRAM view is typical only and serves both.
 export CORNERS        = slow fast
@@ -67,3 +38,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT       = 100
 export PRE_RESIZE_TCL        = $(CWS_BLOCK_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(CWS_BLOCK_DIR)/place.tcl
+
+# Scan chains, stitched once the flops have their places
+export POST_GLOBAL_PLACE_TCL = $(CWS_BLOCK_DIR)/scan_chains.tcl
+
+# Clock tree
+# Timing repair waits for the hook, which first reads the constraints again
+# on the built tree. The margins leave room for the top's flat timing, where
+# hold inside a partition reads a few ps worse than alone.
+export CWS_FLOW_SDC           = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(CWS_BLOCK_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(CWS_BLOCK_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10
+export SKIP_REPORT_METRICS    = 1
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(CWS_BLOCK_DIR)/grt_pre.tcl

@@ -8,32 +8,8 @@ export CWS_BLOCK_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 export CWS_FLOW_DIR  := $(abspath $(CWS_BLOCK_DIR)/..)
 export CWS_ROOT      := $(abspath $(CWS_FLOW_DIR)/..)
 
-# Sources
-# The partition is a black box here; its views come from its own placed
-# database. Its sources are still read, because slang resolves every instance
-# in every file, and its bank SRAM's Liberty below names that macro for it.
-export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(addprefix $(CWS_ROOT)/rtl/, \
-  cws_pkg.sv \
-  cws_clock_gate.sv \
-  cws_sram_64x256.sv \
-  cws_bank_store.sv \
-  cws_mask_derive.sv \
-  cws_blend_lane.sv \
-  cws_satd.sv \
-  cws_cost.sv \
-  cws_partition.sv \
-  cws_sync.sv \
-  cws_reset_sync.sv \
-  cws_sram_256x128.sv \
-  cws_codebook.sv \
-  cws_stream_distributor.sv \
-  cws_batch_sequencer.sv \
-  cws_result_collector.sv \
-  cws_apb_regs.sv \
-  cws_top.sv)
-export SYNTH_BLACKBOXES       = cws_partition
-export SYNTH_CANONICALIZE_TCL = $(CWS_BLOCK_DIR)/synth_canonicalize.tcl
+# Sources and synthesis, the only settings that synthesis reads
+include $(CWS_BLOCK_DIR)/synth.mk
 
 # The flow times the functional mode.
 export SDC_FILE = $(CWS_ROOT)/constraints/cws_top.func.sdc
@@ -44,16 +20,6 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(CWS_PARTITION_VIEWS)/cws_partition.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-
-# Synthesis, as for the partition
-export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT SLVT
-export ABC_CLOCK_PERIOD_IN_PS  = 892
-export ABC_AREA                = 0
-export ADDER_MAP_FILE          =
-export SYNTH_ARGS              = -noabc
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Corners after synthesis, each with its own partition view. The SRAM view is
 # typical only and serves both.
@@ -96,3 +62,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export PRE_RESIZE_TCL         = $(CWS_BLOCK_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(CWS_BLOCK_DIR)/place.tcl
+
+# Scan chains, stitched once the flops have their places
+export POST_GLOBAL_PLACE_TCL = $(CWS_BLOCK_DIR)/scan_chains.tcl
+
+# Clock tree
+# -insertion_delay makes the tree builder read the partitions' insertion
+# delay from their views. Timing repair waits for the hook, which first
+# reads the constraints again on the built tree.
+export CWS_FLOW_SDC           = $(SDC_FILE)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -insertion_delay \
+                                -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(CWS_BLOCK_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(CWS_BLOCK_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10
+export SKIP_REPORT_METRICS    = 1
+export PRE_FINAL_REPORT_TCL   = $(CWS_BLOCK_DIR)/supply_rc.tcl

@@ -18,22 +18,37 @@ foreach lib [dict get $libs $corner] {
 }
 read_db $::env(CWS_PARTITION_ODB)
 
-# Constraints without the port driver
+# Constraints without the port driver and the design-wide derates
 # write_timing_model counts the clock port's driving cell into every arc
-# (about 25 ps), so the functional SDC is read with set_driving_cell taken out.
+# (about 25 ps), so the functional SDC is read with set_driving_cell taken
+# out. The top derates the partition's arcs by 5% itself, so the design-wide
+# derates go too; the SRAMs' own 10% stays, as only this view can carry it.
 set handle [open $::env(SDC_FILE)]
 set text [read $handle]
 close $handle
 set dropped [regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]
+incr dropped [regsub -all -line {^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+\S+\s*$} $text {} text]
 set sdc [file join $views cws_partition.views.sdc]
 set handle [open $sdc w]
 puts -nonewline $handle $text
 close $handle
-read_sdc $sdc
-utl::info FLW 401 "[file tail $::env(SDC_FILE)] read with $dropped set_driving_cell lines taken out"
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed partition brings its built tree and extracted parasitics, and the
+# port budgets then count from the tree's mean arrival.
+set spef [file rootname $::env(CWS_PARTITION_ODB)].spef
+set routed [file exists $spef]
+set ::clock_tree_built $routed
+read_sdc $sdc
+utl::info FLW 401 "[file tail $::env(SDC_FILE)] read with $dropped driver and derate lines taken out"
+
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  utl::info FLW 403 "parasitics from [file tail $spef], clocks propagated"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # the model would otherwise carry the source latency
 set_clock_latency -source 0 [all_clocks]

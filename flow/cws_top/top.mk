@@ -23,47 +23,58 @@ TOP_SDC     := $(ROOT)/constraints/cws_top.func.sdc \
 # scripts that shape each stage's database; pictures and reports are left out
 TOP_FLOORPLAN := $(addprefix cws_top/, setup.tcl floorplan.tcl spine.tcl channels.tcl pdn.tcl \
                    supply_rc.tcl check_grid.tcl bumps.csv)
-TOP_PLACE     := $(addprefix cws_top/, io.tcl resize.tcl place.tcl)
+TOP_PLACE     := $(addprefix cws_top/, io.tcl scan_chains.tcl resize.tcl place.tcl) lib/scan.tcl
 
-.PHONY: top top-bumps top-synth top-views top-floorplan top-place top-check top-clean FORCE
+.PHONY: top top-bumps top-synth top-views top-floorplan top-place top-cts top-route top-final \
+        top-check top-clean FORCE
 
-top: top-place
+top: top-final
 top-synth: $(TOP)/1_synth.ok
 top-views: $(TOP_VIEWS)/views.ok
 top-floorplan: $(TOP)/2_floorplan.ok
 top-place: $(TOP)/3_place.ok
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
 
 # The bump table is committed; this writes it again after a change of die.
 top-bumps:
 	$(PYTHON) cws_top/bump_plan.py
 
 # Synthesis stops at the netlist: the database needs the partition's views.
-$(TOP)/1_synth.ok: $(TOP_RTL) $(TOP_SDC) cws_top/config.mk cws_top/synth_canonicalize.tcl
+$(TOP)/1_synth.ok: $(TOP_RTL) $(TOP_SDC) cws_top/synth.mk cws_top/synth_canonicalize.tcl
 	rm -f $@
 	$(call orfs_top,cws_top) clean_synth
 	$(call orfs_top,cws_top) $(TOP)/1_2_yosys.v
 	touch $@
 
-# Partition views from its placed database, one corner a session. The database
-# is taken as it stands and never named as a prerequisite, so that no top
-# target starts the partition flow. The stamp takes the database's time
-# whenever the database is newer.
+# Partition views, one corner a session, from the partition's routed
+# database (PARTITION_STAGE = 6_final) or, for the early checks in CI, its
+# placed one (3_place). The database is taken as it stands and never named
+# as a prerequisite, so that no top target starts the partition flow. The
+# stamp records the stage and takes the database's time whenever the
+# database is newer.
+PARTITION_STAGE ?= 6_final
+
 $(TOP_VIEWS)/partition.stamp: FORCE
-	@test -f $(PARTITION)/3_place.odb || \
-	  { echo "no $(PARTITION)/3_place.odb: make -C flow partition-place first"; exit 1; }
+	@test -f $(PARTITION)/$(PARTITION_STAGE).odb || \
+	  { echo "no $(PARTITION)/$(PARTITION_STAGE).odb: build the partition first"; exit 1; }
 	@mkdir -p $(@D)
-	@if [ ! -f $@ ] || [ $(PARTITION)/3_place.odb -nt $@ ]; then touch -r $(PARTITION)/3_place.odb $@; fi
+	@if [ ! -f $@ ] || [ "$$(cat $@)" != "$(PARTITION_STAGE)" ]; then \
+	  echo $(PARTITION_STAGE) > $@; \
+	elif [ $(PARTITION)/$(PARTITION_STAGE).odb -nt $@ ]; then \
+	  touch -r $(PARTITION)/$(PARTITION_STAGE).odb $@; fi
 
 $(TOP_VIEWS)/views.ok: $(TOP_VIEWS)/partition.stamp cws_top/partition_views.tcl
 	rm -f $@
 	for corner in slow fast typ; do \
 	  $(call orfs_top,cws_partition) run RUN_SCRIPT=$(CURDIR)/cws_top/partition_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner CWS_VIEW_CORNER=$$corner \
-	    CWS_PARTITION_ODB=$(PARTITION)/3_place.odb || exit 1; \
+	    CWS_PARTITION_ODB=$(PARTITION)/$(PARTITION_STAGE).odb || exit 1; \
 	done
 	touch $@
 
-$(TOP)/2_floorplan.ok: $(TOP)/1_synth.ok $(TOP_VIEWS)/views.ok $(TOP_FLOORPLAN) $(LIB)
+$(TOP)/2_floorplan.ok: $(TOP)/1_synth.ok $(TOP_VIEWS)/views.ok cws_top/config.mk $(TOP_FLOORPLAN) $(LIB)
 	rm -f $@
 	$(PYTHON) cws_top/bump_plan.py --check
 	$(call orfs_top,cws_top) clean_floorplan clean_place
@@ -78,6 +89,20 @@ $(TOP)/3_place.ok: $(TOP)/2_floorplan.ok $(TOP_PLACE)
 	$(call top_run,cws_top/report_place.tcl,3_place_slow,)
 	$(call top_run,cws_top/images.tcl,3_place_image,CWS_IMAGE_DB=3_place.odb)
 	touch $@
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.ok lib/clock.tcl cws_top/cts_pre.tcl cws_top/cts_post.tcl
+	$(call orfs_top,cws_top) clean_cts
+	$(call orfs_top,cws_top) cts
+	$(call top_run,cws_top/images.tcl,4_cts_image,CWS_IMAGE_DB=4_cts.odb)
+
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb
+	$(call orfs_top,cws_top) clean_route
+	$(call orfs_top,cws_top) route
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb
+	$(call orfs_top,cws_top) clean_finish
+	$(call orfs_top,cws_top) finish
+	$(call top_run,cws_top/images.tcl,6_final_image,CWS_IMAGE_DB=6_final.odb)
 
 # The functional constraints against the placed top, on their own: until the
 # chains are stitched, the partitions' scan_out pins end no timed path.
