@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it and worked concrete cases through it. A second
-reading of the plan later added R-14 and R-15. Each row below is a fault that
+reading of the plan later added R-14 and R-15, and the four-state reset
+simulation of the implementation added R-16. Each row below is a fault that
 was shown with a failing case, the fix taken into the plan and the
 specification, and the bench run or implementation run that shows it fixed.
 Bench runs are named by their plusarg (``+test=NAME``). Rows whose run does not
@@ -150,6 +151,18 @@ exist yet say which run will cover them.
        the staged set and window data are cleared one ``pclk`` cycle later.
      - ``reset_apb``: ``presetn`` with a commit pending while batches start,
        results checked against the old and the committed set
+   * - R-16
+     - medium
+     - ``rst_n`` asserted and released while ``clk`` is stopped: the spine's
+       units left reset at the second edge, but the partitions take their
+       reset through two registers and were reset only from the third, so the
+       result collector sampled unknown ``result_valid`` and slot bits and
+       ``m_axis_tvalid`` went unknown (a false result beat in silicon).
+     - The spine takes its reset from a second synchroniser behind the first,
+       two edges later, so the spine and the partitions leave reset at the
+       same edge.
+     - ``scripts/reset_xsim.py``, cold sequence (resets applied and released
+       with no clock), on the RTL and the synthesised netlists
 
 The latency table was also checked in the review: counted from the bank read
 the last result beat leaves at edge 15, and from the codebook read one edge

@@ -16,9 +16,9 @@ so the chip needs no relation between them. In scan shift both run at 10 ns.
 
 ``rst_n`` and ``presetn`` may be asserted and released at any time, each alone
 or together, with no clock running. Each is synchronised inside the block. The
-block needs at least three edges of the clock of each reset after its release
-before it accepts a transfer on that side; until then ``s_axis_tready`` and
-``apb_pready`` are low. What each reset alone does is in the specification
+block raises ``s_axis_tready`` after the fifth ``clk`` edge that follows the
+release of ``rst_n``, and ``apb_pready`` can complete an access from the third
+``pclk`` edge after the release of ``presetn``; until then both are low. What each reset alone does is in the specification
 under clocks, resets and test.
 
 Port timing

@@ -7,7 +7,7 @@
 module cws_batch_sequencer
   import cws_pkg::*;
 #(
-  parameter int TODO_W = 13
+  parameter int REMAINING_W = 13
 ) (
   input  logic                          clk_i,
   input  logic                          rst_ni,
@@ -26,7 +26,7 @@ module cws_batch_sequencer
   output logic                          active_o,
   output logic                          active_next_o,
   output logic                          bank_next_o,
-  output logic [TODO_W-1:0]             todo_o,
+  output logic [REMAINING_W-1:0]        remaining_o,
 
   input  logic                          distributor_idle_i,
   input  logic                          collector_empty_i,
@@ -70,11 +70,11 @@ module cws_batch_sequencer
   endfunction
 
   // schedule cycles of one slot
-  function automatic logic [TODO_W-1:0] slot_cycles(input logic [1:0] size);
+  function automatic logic [REMAINING_W-1:0] slot_cycles(input logic [1:0] size);
     case (size)
-      SIZE_8X8: slot_cycles = TODO_W'(STEPS * 4 * TILE_CYCLES);
-      SIZE_16X16: slot_cycles = TODO_W'(STEPS * 16 * TILE_CYCLES);
-      default: slot_cycles = TODO_W'(STEPS * 8 * TILE_CYCLES);
+      SIZE_8X8: slot_cycles = REMAINING_W'(STEPS * 4 * TILE_CYCLES);
+      SIZE_16X16: slot_cycles = REMAINING_W'(STEPS * 16 * TILE_CYCLES);
+      default: slot_cycles = REMAINING_W'(STEPS * 8 * TILE_CYCLES);
     endcase
   endfunction
 
@@ -115,7 +115,7 @@ module cws_batch_sequencer
   logic [5:0]           step_q;
   logic [3:0]           tile_q;
   logic                 phase_q;
-  logic [TODO_W-1:0]    todo_q;
+  logic [REMAINING_W-1:0] remaining_q;
   logic [3:0]           credits_q;
 
   logic                 take;
@@ -159,7 +159,7 @@ module cws_batch_sequencer
   assign active_o = active_q;
   assign active_next_o = active_next;
   assign bank_next_o = bank_now;
-  assign todo_o = todo_q;
+  assign remaining_o = remaining_q;
 
   // rate sets and commit
   // A commit copies the staged set into the set no batch uses, as soon as the
@@ -251,7 +251,7 @@ module cws_batch_sequencer
   end
 
   // schedule
-  logic [TODO_W-1:0]    batch_cycles;
+  logic [REMAINING_W-1:0] batch_cycles;
   logic [3:0]           slot_base;
   logic [4:0]           slot_left;
   logic [3:0]           slot_results;
@@ -311,9 +311,9 @@ module cws_batch_sequencer
 
   always_ff @(posedge clk_i) begin
     if (take) begin
-      todo_q <= batch_cycles - TODO_W'(advance);
+      remaining_q <= batch_cycles - REMAINING_W'(advance);
     end else if (advance) begin
-      todo_q <= todo_q - TODO_W'(1);
+      remaining_q <= remaining_q - REMAINING_W'(1);
     end
   end
 

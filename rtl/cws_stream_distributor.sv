@@ -7,7 +7,7 @@
 module cws_stream_distributor
   import cws_pkg::*;
 #(
-  parameter int TODO_W = 13
+  parameter int REMAINING_W = 13
 ) (
   input  logic                    clk_i,
   input  logic                    rst_ni,
@@ -24,7 +24,7 @@ module cws_stream_distributor
   input  logic                    search_active_i,
   input  logic                    search_active_next_i,
   input  logic                    search_bank_next_i,
-  input  logic [TODO_W-1:0]       search_todo_i,
+  input  logic [REMAINING_W-1:0]  search_remaining_i,
   input  logic                    take_i,
 
   output logic                    closed_valid_o,
@@ -57,8 +57,8 @@ module cws_stream_distributor
   endfunction
 
   // beats of one slot of four blocks
-  function automatic logic [TODO_W-1:0] slot_beats(input logic [1:0] size);
-    slot_beats = TODO_W'(12) * TODO_W'(last_tile(size) + 4'd1);
+  function automatic logic [REMAINING_W-1:0] slot_beats(input logic [1:0] size);
+    slot_beats = REMAINING_W'(12) * REMAINING_W'(last_tile(size) + 4'd1);
   endfunction
 
   logic               tready_q;
@@ -114,10 +114,10 @@ module cws_stream_distributor
   assign seq_now = seq_q + 16'(started_q);
 
   // The running search ends before one more slot of a given size could be
-  // loaded. search_todo_i counts the current cycle, hence <=.
+  // loaded. search_remaining_i counts the current cycle, hence <=.
   for (genvar size = 0; size < 4; size++) begin : gen_size
     assign size_differs[size] = open_nonempty && (open_size != 2'(size));
-    assign ends_soon[size] = !search_active_i || (search_todo_i <= slot_beats(2'(size)));
+    assign ends_soon[size] = !search_active_i || (search_remaining_i <= slot_beats(2'(size)));
   end
 
   assign close_cont = batch_last_block || block_eob_q || !enable_i || (slot_last_block && ends_soon[block_size_q]);

@@ -38,9 +38,10 @@ module cws_top
   output logic [39:0]   scan_out
 );
 
-  localparam int TODO_W = 13;
+  localparam int REMAINING_W = 13;
 
   // resets
+  logic                         partition_feed_rst_n;
   logic                         core_rst_n;
   logic                         apb_rst_n;
   logic [3:0]                   partition_rst_n_q;
@@ -48,6 +49,17 @@ module cws_top
   cws_reset_sync u_core_reset_sync (
     .clk_i       (clk),
     .rst_ni      (rst_n),
+    .scan_mode_i (scan_mode),
+    .rst_no      (partition_feed_rst_n)
+  );
+
+  // A partition takes its reset through two registers, so the spine leaves
+  // reset two edges after the partitions' feed. Both then start at the same
+  // edge, and after a reset without a running clock no spine unit samples a
+  // partition output that has not been reset yet.
+  cws_reset_sync u_spine_reset_sync (
+    .clk_i       (clk),
+    .rst_ni      (partition_feed_rst_n),
     .scan_mode_i (scan_mode),
     .rst_no      (core_rst_n)
   );
@@ -60,7 +72,7 @@ module cws_top
   );
 
   always_ff @(posedge clk) begin
-    partition_rst_n_q <= {4{core_rst_n}};
+    partition_rst_n_q <= {4{partition_feed_rst_n}};
   end
 
   // APB registers and crossings
@@ -111,7 +123,7 @@ module cws_top
   logic                         search_active;
   logic                         search_active_next;
   logic                         search_bank_next;
-  logic [TODO_W-1:0]            search_todo;
+  logic [REMAINING_W-1:0]       search_remaining;
   logic                         take;
   logic                         closed_valid;
   logic                         closed_bank;
@@ -128,7 +140,7 @@ module cws_top
   logic [3:0][WORD_W-1:0]       load_data;
 
   cws_stream_distributor #(
-    .TODO_W (TODO_W)
+    .REMAINING_W (REMAINING_W)
   ) u_distributor (
     .clk_i                (clk),
     .rst_ni               (core_rst_n),
@@ -142,7 +154,7 @@ module cws_top
     .search_active_i      (search_active),
     .search_active_next_i (search_active_next),
     .search_bank_next_i   (search_bank_next),
-    .search_todo_i        (search_todo),
+    .search_remaining_i   (search_remaining),
     .take_i               (take),
     .closed_valid_o       (closed_valid),
     .closed_bank_o        (closed_bank),
@@ -180,7 +192,7 @@ module cws_top
   logic [3:0]                   slot_malformed;
 
   cws_batch_sequencer #(
-    .TODO_W (TODO_W)
+    .REMAINING_W (REMAINING_W)
   ) u_sequencer (
     .clk_i              (clk),
     .rst_ni             (core_rst_n),
@@ -196,7 +208,7 @@ module cws_top
     .active_o           (search_active),
     .active_next_o      (search_active_next),
     .bank_next_o        (search_bank_next),
-    .todo_o             (search_todo),
+    .remaining_o        (search_remaining),
     .distributor_idle_i (distributor_idle),
     .collector_empty_i  (collector_empty),
     .result_taken_i     (result_taken),
