@@ -1,0 +1,270 @@
+# Flat timing of cws_top with the partitions as netlists, one mode and one corner a session.
+# MODE=func|shift CORNER=slow|fast TOP_NETLIST= PARTITION_NETLIST= TOP_SPEF= PARTITION_SPEF= SDC= OUT= sta -no_init -exit scripts/flat_timing.tcl
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
+set partitions {u_partition0 u_partition1 u_partition2 u_partition3}
+set failures 0
+file mkdir $out
+set report [file join $out $mode.$corner.rpt]
+
+proc result {name ok text} {
+  global failures
+  puts [format "%-4s  %-34s %s" [expr {$ok ? "pass" : "FAIL"}] $name $text]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+proc finish {} {
+  global failures mode corner
+  puts "session $mode/$corner failures $failures"
+  exit [expr {$failures ? 1 : 0}]
+}
+
+proc ps {seconds} {
+  return [format "%+.1f" [sta::time_sta_ui $seconds]]
+}
+
+# inputs
+set inputs [dict create top_netlist $::env(TOP_NETLIST) partition_netlist $::env(PARTITION_NETLIST) \
+  top_spef $::env(TOP_SPEF) partition_spef $::env(PARTITION_SPEF) sdc $::env(SDC)]
+set missing {}
+dict for {key path} $inputs {
+  if {![file readable $path]} {
+    lappend missing "$key $path"
+  }
+}
+result $mode/$corner/inputs [expr {![llength $missing]}] [expr {[llength $missing] ? "missing: [join $missing {, }]" : "all read"}]
+if {[llength $missing]} {
+  finish
+}
+
+# libraries of the corner
+# The SRAM views are typical only and serve both corners, derated below.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set process [dict get {slow SS fast FF} $corner]
+foreach vt {L R SL} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                 SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group ${vt}VT $process]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# netlists
+read_verilog [dict get $inputs top_netlist]
+read_verilog [dict get $inputs partition_netlist]
+link_design cws_top
+set flat 1
+foreach partition $partitions {
+  set cell [get_cells -quiet $partition]
+  if {$cell eq "" || [get_property $cell is_hierarchical] != 1} {
+    set flat 0
+  }
+}
+result $mode/$corner/netlist $flat "[llength [get_cells -hierarchical *]] instances, partitions read as netlists: [expr {$flat ? "yes" : "no"}]"
+if {!$flat} {
+  finish
+}
+
+# parasitics
+# Each partition copy's SPEF is stitched to the top's at the partition pins.
+# A net or pin that a SPEF names and the netlist lacks gives only a warning,
+# so those are counted.
+set spef_errors {}
+set unmatched 0
+foreach scope [concat top $partitions] {
+  if {$scope eq "top"} {
+    set arguments [list [dict get $inputs top_spef]]
+  } else {
+    set arguments [list -path $scope [dict get $inputs partition_spef]]
+  }
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$arguments} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    lappend spef_errors "$scope: $message"
+  }
+  incr unmatched [regexp -all -line {^Warning.* not found} $text]
+}
+if {$unmatched} {
+  lappend spef_errors "$unmatched nets or pins not in the netlist"
+}
+result $mode/$corner/spef [expr {![llength $spef_errors]}] \
+  [expr {[llength $spef_errors] ? [join $spef_errors {; }] : "top and four partition copies read"}]
+
+# constraints
+# The top's SDC places its port budgets against the mean clock arrival, which
+# needs the tree to be marked built before it is read. Nothing is timed before
+# its set_load, so the SPEF read first stays right for the port nets; a second
+# read_spef would add every net's capacitance again.
+if {$clocks eq "propagated"} {
+  set clock_tree_built 1
+}
+if {[catch {read_sdc [dict get $inputs sdc]} message]} {
+  result $mode/$corner/sdc 0 $message
+  finish
+}
+
+# Derates
+# The top's SDC derates its codebook SRAMs only. Flat, the partitions' bank
+# SRAMs are in the design too and take the same 10%.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set srams [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+set names {}
+foreach clock [all_clocks] {
+  lappend names "[get_name $clock] [format %.0f [sta::time_sta_ui [$clock period]]] ps [expr {[$clock is_propagated] ? "propagated" : "ideal"}]"
+}
+result $mode/$corner/clocks [expr {$clocks ne "propagated" || [llength [all_clocks]] > 0}] "[join $names {, }][expr {$clocks eq "propagated" ? "" : " (placement estimate)"}]"
+
+sta::redirect_file_begin $report
+puts "cws_top flat, mode $mode, corner $corner"
+dict for {key path} $inputs {
+  puts "$key $path"
+}
+sta::redirect_file_end
+
+# annotation: every net with a load carries parasitics
+# Unannotated drivers with no load (unused SRAM outputs and inputs) are
+# allowed; a partially annotated one lost loads on the way and never is.
+proc driver_loaded {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      return 1
+    }
+    set pin [sta::get_port_pin $port]
+  }
+  set net [$pin net]
+  return [expr {$net ne "NULL" && $net ne "" && [llength [sta::net_load_pins $net]] > 0}]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+set counted [regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $text -> count partial]
+set section ""
+set loaded {}
+foreach line [split $text "\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
+    set section [expr {$partly eq "" ? "none" : "partial"}]
+  } elseif {$section eq "none" && [string trim $line] ne "" && [driver_loaded [string trim $line]]} {
+    lappend loaded [string trim $line]
+  }
+}
+sta::redirect_file_append_begin $report
+puts "\n==== parasitic annotation\n$text"
+sta::redirect_file_end
+if {!$counted} {
+  result $mode/$corner/annotation 0 "report not read"
+} else {
+  set text "$count drivers without parasitics, [llength $loaded] of them loaded, $partial partly annotated"
+  if {[llength $loaded]} {
+    append text ": [join [lrange $loaded 0 4] {, }]"
+  }
+  result $mode/$corner/annotation [expr {![llength $loaded] && $partial == 0}] $text
+}
+
+# constraints complete
+# rst_n and presetn enter only through reset synchronisers and are bounded by
+# set_max_delay in the SDC, so they carry no input delay. OpenSTA also lists
+# endpoints reached only by set_max_delay paths (crossings, resets) as
+# unconstrained; an endpoint with a finite slack is bounded and is not counted.
+set asynchronous_inputs {rst_n presetn}
+
+proc bounded {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  return [expr {$object ne "" && [get_property $object slack_max] < 1e29}]
+}
+
+sta::redirect_string_begin
+check_setup -verbose
+set text [string trim [sta::redirect_string_end]]
+sta::redirect_file_append_begin $report
+puts "\n==== check_setup\n$text"
+sta::redirect_file_end
+set findings {}
+set heading ""
+set names {}
+foreach line [concat [split $text "\n"] {"Warning: end"}] {
+  if {[string match "Warning:*" $line] || [string match "Error:*" $line]} {
+    if {[string match "*missing set_input_delay*" $heading]} {
+      set names [lmap name $names {expr {$name in $asynchronous_inputs ? [continue] : $name}}]
+      set heading "input ports without input delay"
+    } elseif {[string match "*unconstrained endpoints*" $heading]} {
+      set names [lmap name $names {expr {[bounded $name] ? [continue] : $name}}]
+      set heading "unconstrained endpoints"
+    }
+    if {$heading ne "" && [llength $names]} {
+      lappend findings "[llength $names] [regsub {^(Warning|Error): (There (is|are) \d+ )?} $heading {}]: [join [lrange $names 0 2] {, }]"
+    }
+    set heading $line
+    set names {}
+  } elseif {[string trim $line] ne ""} {
+    lappend names [string trim $line]
+  }
+}
+result $mode/$corner/check_setup [expr {![llength $findings]}] \
+  [expr {[llength $findings] ? [join $findings {; }] : "clean, apart from the reset inputs' input delay"}]
+
+# slack
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $side]
+  set total [sta::total_negative_slack_cmd $side]
+  if {$worst > 1e10} {
+    result $mode/$corner/$check 0 "no constrained path"
+  } else {
+    result $mode/$corner/$check [expr {$worst >= 0}] "WNS [ps $worst] ps, TNS [ps $total] ps"
+  }
+}
+
+sta::redirect_file_append_begin $report
+puts "\n==== worst path of each group, setup"
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout input_pin} -digits 1
+puts "\n==== worst path of each group, hold"
+report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout input_pin} -digits 1
+sta::redirect_file_end
+
+# paths across each partition's boundary, into and out of it
+foreach partition $partitions {
+  foreach {direction filter} {in "direction == input" out "direction == output"} {
+    set pins [get_pins -quiet $partition/* -filter $filter]
+    foreach {check side} {setup max hold min} {
+      set name $mode/$corner/boundary/$partition/$direction/$check
+      set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+      if {![llength $ends]} {
+        result $name 1 "no path"
+        continue
+      }
+      set end [lindex $ends 0]
+      set slack [get_property $end slack]
+      set from [get_full_name [get_property $end startpoint]]
+      set to [get_full_name [get_property $end endpoint]]
+      result $name [expr {$slack >= 0}] "[format %+.1f $slack] ps $from -> $to"
+      sta::redirect_file_append_begin $report
+      puts "\n==== $partition $direction, $check"
+      report_checks -through $pins -path_delay $side -fields {slew cap fanout input_pin} -digits 1
+      sta::redirect_file_end
+    }
+  }
+}
+
+finish
