@@ -1143,17 +1143,22 @@ module cws_tb;
   int pool8 [$];
   int pool16 [$];
   int pool_wide [$];
+  int pool_tall [$];
   int pick8_next = 0;
   int pick16_next = 0;
   int pick_wide_next = 0;
+  int pick_tall_next = 0;
 
-  // size 0, 2 (16x8) or 3
+  // size 0, 1 (8x16), 2 (16x8) or 3
   task automatic queue_pool(input int size, input int count, input int eob_last);
     int b;
     for (int i = 0; i < count; i++) begin
       if (size == 0) begin
         b = pool8[pick8_next % pool8.size()];
         pick8_next++;
+      end else if (size == 1) begin
+        b = pool_tall[pick_tall_next % pool_tall.size()];
+        pick_tall_next++;
       end else if (size == 2) begin
         b = pool_wide[pick_wide_next % pool_wide.size()];
         pick_wide_next++;
@@ -1184,11 +1189,12 @@ module cws_tb;
 
     for (int b = 0; b < case_blocks; b++) begin
       if (block_size(b) == 0) pool8.push_back(b);
-      if (block_size(b) == 3) pool16.push_back(b);
+      if (block_size(b) == 1) pool_tall.push_back(b);
       if (block_size(b) == 2) pool_wide.push_back(b);
+      if (block_size(b) == 3) pool16.push_back(b);
     end
-    if (pool8.size() == 0 || pool16.size() == 0 || pool_wide.size() == 0)
-      fatal("mixed case lacks 8x8, 16x8 or 16x16 blocks");
+    if (pool8.size() == 0 || pool_tall.size() == 0 || pool_wide.size() == 0 || pool16.size() == 0)
+      fatal("mixed case lacks blocks of one of the four sizes");
 
     // One 8x8 slot then 16x16: the 8x8 search (144) ends before the first 16x16 slot is loaded (192 beats).
     plan_begin();
@@ -1198,6 +1204,21 @@ module cws_tb;
     plan_slot(4, 0, -1, 3);
     plan_slot(4, 3, 48, 7);
     check_plan("one 8x8 slot then 16x16");
+
+    // One 8x8 slot then sixteen 8x16 blocks. The first 8x16 slot is loaded with 48 of the 144 search
+    // commands left, fewer than its 96 beats, so it closes alone and follows with no idle cycle. The
+    // next batch is loaded during that slot's 288 cycles and stays open with 192 and with exactly 96
+    // commands left. It closes after three slots, with its last beat on the edge of the last command,
+    // and starts on the next edge.
+    plan_begin();
+    queue_pool(0, 4, 0);
+    queue_pool(1, 16, 0);
+    drain("one 8x8 slot then 8x16");
+    plan_slot(4, 0, -1, 3);
+    plan_slot(4, 1, 0, -1);
+    plan_slot(4, 1, 0, 19);
+    repeat (2) plan_slot(4, 1, 0, -1);
+    check_plan("one 8x8 slot then 8x16");
 
     // Alternating batches with tvalid high. From idle the 16x16 slot closes alone; the 8x8 batch fills
     // behind it; the 16x16 batch behind a full 8x8 batch closes after three slots (576 beats in 576 cycles).
