@@ -67,12 +67,11 @@ export POST_DETAIL_PLACE_TCL  = $(CWS_BLOCK_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(CWS_BLOCK_DIR)/scan_chains.tcl
 
 # Clock tree
-# -insertion_delay makes the tree builder read the partitions' insertion
-# delay from their views. Timing repair waits for the hook, which first
-# reads the constraints again on the built tree.
+# The tree is built for the spine alone; the hook feeds the partitions and
+# the codebook SRAMs and delays the spine's tree to meet the partitions'
+# registers, then reads the constraints again on the built tree and repairs.
 export CWS_FLOW_SDC           = $(SDC_FILE)
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -insertion_delay \
-                                -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(CWS_BLOCK_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(CWS_BLOCK_DIR)/cts_post.tcl

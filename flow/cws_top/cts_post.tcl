@@ -1,4 +1,4 @@
-# cws_top after the clock tree: SRAM clocks, budgets on the tree, repair
+# cws_top after the clock tree: SRAM and partition clocks, budgets on the tree, repair
 source $::env(CWS_FLOW_DIR)/lib/clock.tcl
 source $::env(CWS_FLOW_DIR)/lib/checks.tcl
 source $::env(CWS_FLOW_DIR)/lib/report.tcl
@@ -9,6 +9,11 @@ set ::clock_tree_built 1
 read_sdc $::env(CWS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+feed_block_clocks clk $::env(CWS_PARTITION_VIEWS)/cws_partition_slow.lib \
+  BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+detailed_placement
 estimate_parasitics -placement
 
 repair_timing_helper
