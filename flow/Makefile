@@ -2,7 +2,7 @@
 # Each stage restarts when its inputs or the block's scripts change.
 
 ROOT      := $(abspath $(CURDIR)/..)
-WORK_HOME := $(ROOT)/build/flow
+WORK_HOME ?= $(ROOT)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 
 # Thread count is pinned so that runs repeat.

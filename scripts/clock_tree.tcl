@@ -1,11 +1,14 @@
 # Clock tree skew and insertion delay of one level, at SS, FF and TT, one corner a session.
 # LEVEL=cws_partition|cws_top ODB=4_cts.odb|6_final.odb [SPEF=6_final.spef] [OUT=folder] openroad -no_init -exit scripts/clock_tree.tcl
 
-# Targets
-# port budgets count from the mean arrival; the kit's sign-off rule allows 5% of the period or 30 ps, we hold 30 ps
-set port_window_ps 30
-# clock-pin slew at the typical corner, the kit's sign-off limit
-set slew_limit_ps 60
+# Targets, from the specification's clock trees
+# skew over every register of one clock, at each corner
+set skew_limit_ps 100
+# a partition's registers (its pin's arrival plus the middle of its view's
+# clock tree paths) against the top's mean register arrival
+set partition_window_ps 50
+# Port-register spread and clock-pin slew are sign-off's clocks check; they are
+# printed here for the record and not judged.
 # the flow's clock tree clusters at most 20 sinks a buffer, so a clock net with more sinks was never built
 set sink_limit 64
 
@@ -269,7 +272,9 @@ foreach clock [all_clocks] {
     continue
   }
   lassign [summary $times] low mean high
-  result $corner/$name/registers 1 "[llength $times] registers, arrival [ps $low] to [ps $high] ps, insertion (mean) [ps $mean] ps, skew [ps [expr {$high - $low}]] ps"
+  set skew [expr {($high - $low) * 1e12}]
+  result $corner/$name/registers [expr {$skew <= $skew_limit_ps}] \
+    "[llength $times] registers, arrival [ps $low] to [ps $high] ps, insertion (mean) [ps $mean] ps, skew [format %.1f $skew] ps (limit $skew_limit_ps)"
 
   if {[llength $port_times]} {
     lassign [summary [lmap entry $port_times {lindex $entry 0}]] port_low port_mean port_high
@@ -282,8 +287,8 @@ foreach clock [all_clocks] {
         set worst_pin $pin
       }
     }
-    result $corner/$name/port_registers [expr {abs($worst) * 1e12 <= $port_window_ps}] \
-      "[llength $port_times] registers, arrival [ps $port_low] to [ps $port_high] ps, skew [ps [expr {$port_high - $port_low}]] ps, [format %+.1f [expr {$worst * 1e12}]] ps from the mean at $worst_pin (limit $port_window_ps)"
+    result $corner/$name/port_registers 1 \
+      "[llength $port_times] registers, arrival [ps $port_low] to [ps $port_high] ps, skew [ps [expr {$port_high - $port_low}]] ps, [format %+.1f [expr {$worst * 1e12}]] ps from the mean at $worst_pin (for the record)"
   } else {
     result $corner/$name/port_registers 1 "none"
   }
@@ -329,8 +334,10 @@ foreach clock [all_clocks] {
       lassign $entry partition time
       set first [expr {$time * 1e12 + $inside_min}]
       set last [expr {$time * 1e12 + $inside_max}]
-      result $corner/$name/$partition 1 [format "pin %.1f ps, registers inside %.1f to %.1f ps by the view, top mean %.1f ps" \
-        [expr {$time * 1e12}] $first $last [expr {$mean * 1e12}]]
+      set offset [expr {($first + $last) / 2 - $mean * 1e12}]
+      result $corner/$name/$partition [expr {abs($offset) <= $partition_window_ps}] \
+        [format "pin %.1f ps, registers inside %.1f to %.1f ps by the view, top mean %.1f ps, middle %+.1f ps from it (limit %d)" \
+        [expr {$time * 1e12}] $first $last [expr {$mean * 1e12}] $offset $partition_window_ps]
     }
   }
 
@@ -344,11 +351,7 @@ foreach clock [all_clocks] {
       set worst_slew_pin [get_full_name $pin]
     }
   }
-  if {$corner eq "typ"} {
-    result $corner/$name/slew [expr {$worst_slew <= $slew_limit_ps}] [format "worst clock-pin slew %.1f ps at %s (limit %d)" $worst_slew $worst_slew_pin $slew_limit_ps]
-  } else {
-    result $corner/$name/slew 1 [format "worst clock-pin slew %.1f ps at %s" $worst_slew $worst_slew_pin]
-  }
+  result $corner/$name/slew 1 [format "worst clock-pin slew %.1f ps at %s (for the record)" $worst_slew $worst_slew_pin]
 }
 close $report
 

@@ -48,7 +48,8 @@ if [ -f "$built" ]; then
   done
   grep -E '^(PASS|FAIL) clock_tree' "$out/built.log" | sed 's/^/note  built tree: /'
 else
-  echo "note  $built not there yet: tree detection on a built tree not run"
+  echo "FAIL  $built not there: tree detection on a built tree not run"
+  status=1
 fi
 
 if [ $status -eq 0 ]; then

@@ -47,7 +47,13 @@ export POST_GLOBAL_PLACE_TCL = $(CWS_BLOCK_DIR)/scan_chains.tcl
 # on the built tree. The margins leave room for the top's flat timing, where
 # hold inside a partition reads a few ps worse than alone.
 export CWS_FLOW_SDC           = $(SDC_FILE)
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# The builder otherwise clusters leaves by the buffers' load limit, which left
+# 70 ps edges at some registers at the typical corner against sign-off's 60.
+# Levels are balanced across the clock gates, whose branches otherwise spread
+# the pin registers by 45 ps around their mean.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+                                -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(CWS_BLOCK_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(CWS_BLOCK_DIR)/cts_post.tcl

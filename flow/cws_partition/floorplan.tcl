@@ -40,8 +40,11 @@ if {[dict size $srams] != 6} {
 set master [[dict get $srams 0,0] getMaster]
 set sram_width [um [$master getWidth]]
 set sram_height [um [$master getHeight]]
-set lower [expr {$core_ury - 2 * $sram_height}]
+# The stacked SRAMs stand one placement step (2.16 um) apart. Abutted, the
+# lowest read-data pin of the upper one lay within M4 spacing of the lower
+# one's obstruction, a marker no router can clear.
 set upper [expr {$core_ury - $sram_height}]
+set lower [expr {$upper - $sram_height - 2.16}]
 set middle [expr {0.054 * round(($core_llx + $core_urx) / 2 / 0.054)}]
 
 place_fixed [dict get $srams 0,0] $core_llx $lower MY
