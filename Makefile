@@ -8,7 +8,7 @@ PARTITION := build/flow/results/asap7/cws_partition/base
 TOP := build/flow_top/results/asap7/cws_top/base
 
 .PHONY: all ci test model cases cases-check signoff-function lanes flow-partition flow-top \
-        signoff-early floorplan-check signoff clean
+        signoff-early floorplan-check signoff signoff-partition signoff-top checks check-tests clean
 
 all: test
 
@@ -55,6 +55,53 @@ floorplan-check: flow-partition
 	LEVEL=cws_partition STAGE=place ODB=$(PARTITION)/3_place.odb CONFIG=flow/cws_partition/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	scripts/test_check_floorplan.sh
+
+# Sign-off: both levels from the sources to GDS, the sign-off command on each,
+# then the project's own checks. Hours on 8 cores; outside CI. Each step runs
+# even when an earlier check fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+
+signoff-partition:
+	$(MAKE) -C flow partition-final
+	$(SIGNOFF) run signoff/cws_partition.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-partition
+	$(MAKE) -C flow top-final
+	$(SIGNOFF) run signoff/cws_top.toml -j $(SIGNOFF_JOBS)
+
+# the project's own checks on the final databases and the sign-off runs
+CHECKS := \
+  "$(PYTHON) scripts/scan_shift.py" \
+  "$(PYTHON) scripts/reset_xsim.py" \
+  "$(PYTHON) scripts/result_latency.py" \
+  "scripts/flat_timing.sh" \
+  "env LEVEL=cws_partition ODB=$(PARTITION)/6_final.odb SPEF=$(PARTITION)/6_final.spef openroad -no_init -exit scripts/clock_tree.tcl" \
+  "env LEVEL=cws_top ODB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef openroad -no_init -exit scripts/clock_tree.tcl" \
+  "env ODB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef openroad -no_init -exit scripts/broadcast.tcl" \
+  "env PARTITION=$(PARTITION)/6_final.v TOP=$(TOP)/6_final.v tclsh scripts/slvt_share.tcl" \
+  "$(PYTHON) scripts/ir_maps.py --out build/ir_maps build/signoff/cws_partition build/signoff/cws_top" \
+  "$(PYTHON) scripts/sram_power.py build/signoff/cws_partition build/signoff/cws_top" \
+  "env LEVEL=cws_partition STAGE=route ODB=$(PARTITION)/6_final.odb CONFIG=flow/cws_partition/config.mk openroad -no_init -exit scripts/check_floorplan.tcl" \
+  "env LEVEL=cws_top STAGE=route ODB=$(TOP)/6_final.odb CONFIG=flow/cws_top/config.mk openroad -no_init -exit scripts/check_floorplan.tcl"
+
+checks:
+	@failed=0; count=0; for check in $(CHECKS); do \
+	  echo "== $$check"; count=$$((count + 1)); \
+	  bash -c "$$check" || { echo "== failed: $$check"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "== $$failed of $$count project checks failed"; test $$failed -eq 0
+
+# each project check seen to fail on a planted fault
+check-tests:
+	@failed=0; for test in scripts/test_*.sh; do \
+	  echo "== $$test"; $$test || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+signoff:
+	@failed=0; \
+	$(MAKE) signoff-top || failed=1; \
+	$(MAKE) checks || failed=1; \
+	test $$failed -eq 0
 
 # what CI runs on every landing
 test: model cases-check signoff-function lanes signoff-early floorplan-check

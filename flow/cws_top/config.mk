@@ -71,7 +71,10 @@ export POST_GLOBAL_PLACE_TCL = $(CWS_BLOCK_DIR)/scan_chains.tcl
 # the codebook SRAMs and delays the spine's tree to meet the partitions'
 # registers, then reads the constraints again on the built tree and repairs.
 export CWS_FLOW_SDC           = $(SDC_FILE)
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# Leaves and levels as in the partition
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+                                -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(CWS_BLOCK_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(CWS_BLOCK_DIR)/cts_post.tcl
@@ -79,3 +82,6 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10
 export SKIP_REPORT_METRICS    = 1
 export PRE_FINAL_REPORT_TCL   = $(CWS_BLOCK_DIR)/supply_rc.tcl
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(CWS_BLOCK_DIR)/grt_pre.tcl

@@ -16,7 +16,9 @@ feed_block_clocks clk $::env(CWS_PARTITION_VIEWS)/cws_partition_slow.lib \
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing_helper
+# The scan hops between branches of the spine's tree want more hold buffers
+# than the resizer's default share of 20% of the instances.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 estimate_parasitics -placement
 

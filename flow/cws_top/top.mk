@@ -95,7 +95,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.ok lib/clock.tcl cws_top/cts_pre.tcl cws_top/ct
 	$(call orfs_top,cws_top) cts
 	$(call top_run,cws_top/images.tcl,4_cts_image,CWS_IMAGE_DB=4_cts.odb)
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb cws_top/grt_pre.tcl
 	$(call orfs_top,cws_top) clean_route
 	$(call orfs_top,cws_top) route
 
