@@ -54,7 +54,7 @@ floorplan-check: flow-partition
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	LEVEL=cws_partition STAGE=place ODB=$(PARTITION)/3_place.odb CONFIG=flow/cws_partition/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
-	scripts/test_check_floorplan.sh
+	LEVELS=cws_partition scripts/test_check_floorplan.sh
 
 # Sign-off: both levels from the sources to GDS, the sign-off command on each,
 # then the project's own checks. Hours on 8 cores; outside CI. Each step runs

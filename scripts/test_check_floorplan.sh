@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # The floorplan check must fail on copies of the databases with planted faults, each in its own item.
+# LEVELS narrows the levels tested (CI places the partition only).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/check_floorplan
+levels=${LEVELS:-cws_partition cws_top}
 partition=build/flow/results/asap7/cws_partition/base
 top=build/flow_top/results/asap7/cws_top/base
 mkdir -p $out
@@ -38,19 +40,23 @@ expect() {
   echo "pass  $name: $# planted faults reported, on $odb"
 }
 
-expect partition_place cws_partition place $partition/3_place.odb flow/cws_partition/config.mk \
-  'macros ' 'keepout_cells ' 'pins '
+if [[ " $levels " == *" cws_partition "* ]]; then
+  expect partition_place cws_partition place $partition/3_place.odb flow/cws_partition/config.mk \
+    'macros ' 'keepout_cells ' 'pins '
 
-expect partition_route cws_partition route "$(newest $partition)" flow/cws_partition/config.mk \
-  'keepout_cells ' 'keepout_wires .*planted_fault:M1' 'signal_layers .*planted_fault' \
-  'scan_chain\[0\] +[0-9]{4,} flip-flops.*ends on scan_out\[2\]' 'scan_chain\[5\] .*2 next stages' \
-  'scan_chains ' 'scan_coverage '
+  expect partition_route cws_partition route "$(newest $partition)" flow/cws_partition/config.mk \
+    'keepout_cells ' 'keepout_wires .*planted_fault:M1' 'signal_layers .*planted_fault' \
+    'scan_chain\[0\] +[0-9]{4,} flip-flops.*ends on scan_out\[2\]' 'scan_chain\[5\] .*2 next stages' \
+    'scan_chains ' 'scan_coverage '
+fi
 
-expect top_place cws_top place $top/3_place.odb flow/cws_top/config.mk \
-  'outline ' 'partitions .*south row is not level' 'channels ' 'channel_cells ' \
-  'codebook .*pins away from the centre' 'pins .*s_axis'
+if [[ " $levels " == *" cws_top "* ]]; then
+  expect top_place cws_top place $top/3_place.odb flow/cws_top/config.mk \
+    'outline ' 'partitions .*south row is not level' 'channels ' 'channel_cells ' \
+    'codebook .*pins away from the centre' 'pins .*s_axis'
 
-expect top_route cws_top route "$(newest $top)" flow/cws_top/config.mk \
-  'signal_layers .*planted_fault' 'scan_chain\[0\] .*2 next stages after scan_in\[0\]' 'scan_chains '
+  expect top_route cws_top route "$(newest $top)" flow/cws_top/config.mk \
+    'signal_layers .*planted_fault' 'scan_chain\[0\] .*2 next stages after scan_in\[0\]' 'scan_chains '
+fi
 
-echo "pass  the floorplan check reports each planted fault"
+echo "pass  the floorplan check reports each planted fault ($levels)"
