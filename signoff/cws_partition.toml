@@ -1,10 +1,14 @@
 include = "signoff/cws_partition.limits.toml"
 design = "designs/cws_partition.json"
 
+# the partition flow's work tree; another can be judged with -D work=FOLDER
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/cws_partition/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cws_partition/base/6_final.odb"
-gds = "build/flow/results/asap7/cws_partition/base/6_final.gds"
+synth = "$work/results/asap7/cws_partition/base/1_2_yosys.v"
+odb = "$work/results/asap7/cws_partition/base/6_final.odb"
+gds = "$work/results/asap7/cws_partition/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -1,6 +1,10 @@
 include = "signoff/cws_top.limits.toml"
 design = "designs/cws_top.json"
 
+# the partition flow's work tree, whose GDS the top places; -D partition_work=FOLDER for another
+[vars]
+partition_work = "build/flow"
+
 [files]
 synth = "build/flow_top/results/asap7/cws_top/base/1_2_yosys.v"
 odb = "build/flow_top/results/asap7/cws_top/base/6_final.odb"
@@ -17,7 +21,7 @@ model = ["rtl/models/fakeram_256x128.sv"]
 # the hardened partition, by its routed abstract, GDS and timing views
 [[macro]]
 name = "cws_partition"
-gds = "build/flow/results/asap7/cws_partition/base/6_final.gds"
+gds = "$partition_work/results/asap7/cws_partition/base/6_final.gds"
 lef = "build/flow_top/results/asap7/cws_partition/base/cws_partition.lef"
 lib = { slow = "build/flow_top/results/asap7/cws_partition/base/cws_partition_slow.lib", typical = "build/flow_top/results/asap7/cws_partition/base/cws_partition_typ.lib", fast = "build/flow_top/results/asap7/cws_partition/base/cws_partition_fast.lib" }
 

@@ -23,7 +23,7 @@ TOP_SDC     := $(ROOT)/constraints/cws_top.func.sdc \
 # scripts that shape each stage's database; pictures and reports are left out
 TOP_FLOORPLAN := $(addprefix cws_top/, setup.tcl floorplan.tcl spine.tcl channels.tcl pdn.tcl \
                    supply_rc.tcl check_grid.tcl bumps.csv)
-TOP_PLACE     := $(addprefix cws_top/, io.tcl scan_chains.tcl resize.tcl place.tcl) lib/scan.tcl
+TOP_PLACE     := $(addprefix cws_top/, io.tcl scan_chains.tcl resize.tcl place.tcl) lib/scan.tcl lib/report.tcl
 
 .PHONY: top top-bumps top-synth top-views top-floorplan top-place top-cts top-route top-final \
         top-check top-clean FORCE
@@ -74,7 +74,8 @@ $(TOP_VIEWS)/views.ok: $(TOP_VIEWS)/partition.stamp cws_top/partition_views.tcl
 	done
 	touch $@
 
-$(TOP)/2_floorplan.ok: $(TOP)/1_synth.ok $(TOP_VIEWS)/views.ok cws_top/config.mk $(TOP_FLOORPLAN) $(LIB)
+$(TOP)/2_floorplan.ok: $(TOP)/1_synth.ok $(TOP_VIEWS)/views.ok cws_top/config.mk $(TOP_FLOORPLAN) \
+    $(addprefix lib/,scan.tcl floorplan.tcl checks.tcl)
 	rm -f $@
 	$(PYTHON) cws_top/bump_plan.py --check
 	$(call orfs_top,cws_top) clean_floorplan clean_place

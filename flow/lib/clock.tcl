@@ -152,8 +152,8 @@ proc clock_buffer {master name input x y} {
 
 # Each partition's registers sit behind its own tree, whose insertion delay
 # its timing view gives as min and max clock tree paths. The partitions are
-# fed from the clock port through a trunk buffer and a buffer at each clock
-# pin, as early as the floorplan allows, and the spine's whole tree is then
+# fed from the clock port through a buffer at the port, one in the middle of
+# their clock pins and one at each pin, as early as the floorplan allows, and the spine's whole tree is then
 # delayed by a chain of buffers at its root until its registers' mean arrival
 # meets the partitions' registers (pin arrival plus the middle of the view's
 # insertion). All figures are at the slow corner.
@@ -186,10 +186,21 @@ proc feed_block_clocks {port view trunk_master pin_master delay_master} {
   set tree_input [lindex $loads 0]
   lassign [$tree_input getAvgXY] found tree_x tree_y
 
-  # trunk at the port, then a buffer at each partition's pin
+  # a buffer at the port, a second at the middle of the partitions' clock
+  # pins, then one at each pin
   set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set trunk [clock_buffer $trunk_master ${port}_partition_trunk $root \
     [$port_box xMax] [$port_box yMin]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $cws_block_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $cws_block_clocks]
+  set trunk [clock_buffer $trunk_master ${port}_partition_branch $trunk \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   set pins {}
   foreach iterm $cws_block_clocks {
     lassign [$iterm getAvgXY] found x y
