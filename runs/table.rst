@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and 27 ps setup uncertainty,
-before the clock tree (ideal clocks); hold is at the fast corner. Figures that
+0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and 27 ps setup uncertainty;
+hold is the worst of both corners. Runs through placement have ideal clocks;
+routed runs give sign-off's figures with extracted parasitics. Figures that
 rest on the typical-only SRAM views are estimates. Overflow and DRC count are
 blank until a run reaches global and detailed routing.
 
@@ -80,3 +81,33 @@ blank until a run reaches global and detailed routing.
      -
      - 12 runs pass, 1,777.8 pixels per 1,000 cycles
      - :doc:`f01_function`
+   * - p02
+     - ``cws_partition``
+     - GDS, full sign-off
+     - +12.4
+     - 0
+     - -0.65
+     - 0
+     - 2 router markers
+     - 36,636 cells, 55% of the core
+     - :doc:`p02_partition_route`
+   * - p03
+     - ``cws_partition``
+     - GDS, full sign-off
+     - +19.3
+     - 0
+     - -3.06
+     - 0
+     - 0
+     - 36,465 cells, 55.1% of the core, SLVT 23.2%
+     - :doc:`p03_partition_route`
+   * - f02
+     - both
+     - bench, coverage, mutants, reset, latency
+     -
+     -
+     -
+     -
+     -
+     - reset change R-16, latency 16 edges at most
+     - :doc:`f02_function`

@@ -10,62 +10,70 @@ partition, `cws_partition`, each with 16 blend lanes and six 64x256 SRAMs; the
 top holds the stream distributor, the batch sequencer, the wedge codebook in
 three 256x128 SRAMs, the result collector and the APB registers.
 
-![cws_partition after global placement](runs/pictures/cws_partition_place.png)
+![cws_partition after routing](runs/pictures/cws_partition_route.png)
 
-The design is **not signed off**. The RTL, the testbench, the constraints and
-both levels through global placement are in place; clock trees, routing, GDS
-and the full sign-off run come next. Every open item is listed in
-`signoff/pending` with its figure.
+The design is **not signed off**. Both levels have scan chains stitched by
+placement, designed clock trees and routing; the partition has a GDS and a
+full sign-off run with three small misses left, and the top is routed on the
+partition's views. Every open item is listed in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
-Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10%
-on the SRAMs and 27 ps setup uncertainty, after global placement with ideal
-clocks. Figures that rest on the typical-only SRAM views are estimates. Runs
-are listed in `runs/table.rst`.
+Figures name the run that gave them (`runs/table.rst`). Timing is sign-off's,
+with extracted parasitics, 5% OCV, 10% on the SRAMs and 27 ps of setup
+uncertainty. Figures that rest on the typical-only SRAM views (power, IR drop,
+paths through an SRAM) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 0.892 ns (1.121 GHz) | partition setup WNS +100.9 ps, top -0.1 ps, after placement (estimate) | p01, t01 |
-| placed timing bar | WNS no worse than -45 ps at both levels | met at both levels | p01, t01 |
-| setup and hold, both modes, SS and FF | met after routing with 5% OCV | not run yet: no clock tree or routing | |
+| core clock | 0.892 ns (1.121 GHz) | partition: setup +19.3 ps at SS, met at every corner | p03 |
+| setup and hold, both modes, SS and FF | met with 5% OCV | partition: hold -0.64 ps at SS and -3.06 ps at FF, one endpoint each; top: not signed off yet, ICG enables fed from `s_axis_tvalid` miss setup by about 200 ps after the tree | p03, t02 |
 | throughput | at least 1,777 pixels per 1,000 cycles | 1,777.8 (workload run) | f01 |
-| result latency | at most 16 cycles from the last candidate read | 15 edges from the bank read, 16 from the codebook read, as designed; the bench checks result times against that table | f01 |
-| codebook broadcast | one cycle, wire and buffers only | 371 to 422 ps against the partition's 540 ps budget, one inverter and two buffers (placement) | t01 |
-| SLVT share | at most 35% of cells | partition 21.5%, top 10.2% (flow's count) | p01, t01 |
-| static IR drop | at most 3% at 1.25 times peak load | not judged yet; partition 1.9 mV worst by OpenROAD's own analysis at placement (estimate) | p01 |
-| partition cells | about 26,000 (limit 52,000) | 30,316 at 16 lanes | s01 |
-| top cells | about 14,000 of its own (limit 28,000) | 14,438 including the partitions and SRAMs as cells | t01 |
-| partition outline | about 1.6:1 at 53% | 203.0 x 127.4 um core, 1.57:1, 52.5% | p01 |
-| monitor keep-out | 8 x 8 um, no cells, no M1 to M4 routing | blockages in place, no cell or pin inside | p01 |
-| channels | at most 12 um | widest 9.94 um | t01 |
-| coverage | 90% of lines and branches | top 100% of lines, 277 of 280 branches | f01 |
-| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | f01 |
+| result latency | at most 16 cycles from the last candidate read | 12 to 15 edges from the bank read and 13 to 16 from the codebook read, partitions 0 to 3 (`scripts/result_latency.py`) | f02 |
+| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 2 to 4 buffers or inverters, 371 to 422 ps against 540 ps (`scripts/broadcast.tcl`, placed top) | t01 |
+| SLVT share | at most 35% of cells at each level | partition 23.2%, top 18.2% of its own cells (synthesised), 22.7% over the whole | p03 |
+| static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS) at 1.25 times, against its 1.0% share; top not analysed yet | p03 |
+| SRAM power | 4 mW per 64x256 at full rate | 4.005 mW each | p03 |
+| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine | partition skew 49.6 ps, insertion 281.7 ps at SS; top tree aligned to the partitions' registers within 2 ps at the tree step | p03, t02 |
+| scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | partition: 8 chains of 487 or 488, 3,900 of 3,900 flops, flushed; top: 6 clk chains of 517 or 518 and 2 pclk chains of 379 stitched, not flushed on the final netlist yet | p03, t02 |
+| partition cells | about 26,000 (limit 52,000) | 30,316 after synthesis, 36,465 placed | s01, p03 |
+| top cells | about 14,000 of its own (limit 28,000) | 14,438 after synthesis | t01 |
+| partition outline | about 1.6:1 at 53% | 203.0 x 127.4 um core, 1.57:1, 52.5% at the floorplan, 55.1% routed | p03 |
+| monitor keep-out | 8 x 8 um, no cells, no M1 to M4 routing | no cell and no M1 to M4 shape inside | p03 |
+| top die | from the partition outline, the spine and the channels | 432 x 356 um: 2 x 207.36 + 9.94 + 2 x 3.6 wide, 2 x 131.76 + 89.91 + 2 x 1.2 tall (specification, the top) | t01 |
+| channels | at most 12 um | widest 9.94 um, no cells | t01 |
+| coverage | 90% of lines and branches | top 100% of lines, 277 of 280 branches; partition 100% and 48 of 49 | f02 |
+| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20 | f02 |
 
 ## What is closed and what is open
 
 Closed in this state of the repository:
 
 - the specification, the interface, the integration notes and the review table
-  (`doc/`);
-- the Python reference model with the AV1 wedge codebook, and the bench data
-  it generates;
-- the RTL of both levels at full size, and the testbench written from the
-  specification: twelve runs pass, with coverage and mutants at both levels;
-- constraints for both modes and both levels, and both levels through global
-  placement within the timing bar.
+  (`doc/`), now with the clock trees, the chain layout and R-16;
+- the Python reference model and the bench data it generates;
+- the RTL of both levels at full size and the testbench written from the
+  specification, with coverage and mutants at both levels;
+- constraints for both modes and both levels;
+- the partition to GDS: chains stitched by placement, its own clock
+  structure, routing clean of markers, and a full `signoff run` (run p03);
+- the project's own checks, each seen to fail on a planted fault: scan flush,
+  four-state reset simulation, result latency, flat timing, clock tree,
+  broadcast, SLVT share, IR maps, SRAM power and the floorplan targets.
 
 Open, each listed in `signoff/pending`:
 
-- scan chains are not stitched yet (scan flip-flops are swapped in, with SI
-  tied low), so the scan shift simulation has not run;
-- clock trees, routing, GDS, the routed partition views and the full
-  `signoff run` of either level;
-- the project's own scripts for flat timing, the four-state reset simulation,
-  the broadcast, the result latency, skew and insertion delay, and the IR maps;
-- at the top, 212 slew misses after placement on the `s_axis` data crossing
-  the spine, which wants an input register at the west edge (t01);
-- the placer does not keep the top units in the planned west-to-east order.
+- the partition's last misses (two hold endpoints under 4 ps, one leaf of
+  clock pins at 73 ps against 60 at TT, one 323 ps slew and a port without
+  its buffer), for an ECO on the routed database;
+- the top's full sign-off run, its GDS check and its flat timing;
+- at the top, the clock-gate enables of the load registers are fed from
+  `s_axis_tvalid` and miss setup by about 200 ps once the gates are clocked
+  ahead of their registers; the planned fix is an input register at the west
+  edge of the spine, an RTL change, so RTL freeze is not declared yet;
+- the top's partition views come from p02's layout, which p03 replaces; the
+  top is built again on p03's views in the next pass.
 
 Known weaknesses found by the mutation runs and by reading the design:
 
@@ -84,6 +92,17 @@ Known weaknesses found by the mutation runs and by reading the design:
   the same edge as the commit request, because the core copies the frozen set
   as soon as it sees the request; the ordering of the two clears on `presetn`
   is therefore held by the RTL alone, not by a test.
+- the four-state reset simulation of the netlists checks the ports, the
+  register reads and the control registers, but does not score a block: on
+  the netlist the unselected wedge-mask register turns candidates 0 to 3
+  unknown by gate-level pessimism, while the RTL gives a known result;
+- the scan flush does not check that each chain stays in one clock domain;
+  the stitching script keeps them apart, and the floorplan check traces the
+  chains but not their clocks;
+- the result latency is counted to the edge that puts the beat on `m_axis`;
+  counted to the handshake edge it would be one more;
+- at the top, the IR map adds each partition's own worst drop to the drop
+  at its pins, an estimate rather than a flat analysis.
 
 ## Tools
 
@@ -94,6 +113,10 @@ The project needs these installed tools:
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
   Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout.
 - Python 3.11 with numpy and pytest (CI installs pytest).
+
+`signoff/pending` lists every check that does not pass yet, with its figure.
+`runs/signoff.csv` holds the recorded figures of sign-off runs and is written
+by `signoff run --record`.
 
 ## Test command
 
@@ -107,7 +130,8 @@ through global placement with the flow's own constraint, macro and supply
 checks, runs `signoff run --early` on the placed partition and on the top's
 synthesised netlist, and holds the placed partition to the floorplan and scan
 targets (`scripts/check_floorplan.tcl`, with its own planted-fault test). A
-run from an empty build folder took 30 minutes on a 15-core machine.
+run from an empty build folder took about 40 minutes on a 15-core machine
+shared with flow runs.
 
 ## Layout of the repository
 
@@ -115,15 +139,18 @@ run from an empty build folder took 30 minutes on a 15-core machine.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review table |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM models |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench, the four-state reset bench and the latency monitor |
 | `model/` | the Python reference model, the wedge codebook and the generator of `tests/cases/` |
 | `tests/` | generated bench data (`tests/cases/`) and planted faults (`tests/faults/`) |
 | `constraints/` | SDC for both levels and both modes |
-| `flow/` | the Tcl flow library and each level's setup, floorplan, grid and placement files, driven by make over ORFS |
+| `flow/` | the Tcl flow library and each level's setup, floorplan, grid, placement, scan, clock tree and routing files, driven by make over ORFS |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `runs/` | the table of runs, run records and layout pictures |
 
 `make` targets: `test` (what CI runs), `model`, `cases`, `flow-partition`,
-`flow-top`, `signoff-early`, `floorplan-check`, `lanes`. Build outputs go to
-`build/`.
+`flow-top`, `signoff-early`, `floorplan-check`, `lanes`, and `signoff`, which
+builds both levels from the sources to GDS (`make -C flow partition-final
+top-final`), runs `signoff run` on each and then every project check
+(`make checks`); it takes hours and runs outside CI. `make check-tests` runs
+each project check's planted-fault test. Build outputs go to `build/`.
