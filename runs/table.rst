@@ -111,3 +111,13 @@ blank until a run reaches global and detailed routing.
      -
      - reset change R-16, latency 16 edges at most
      - :doc:`f02_function`
+   * - t02
+     - ``cws_top``
+     - global route (detailed route not finished)
+     - -312.1
+     - -22,332
+     - met
+     - 0
+     -
+     - chains stitched, tree aligned to the partitions at SS
+     - :doc:`t02_top_route`

@@ -1,12 +1,13 @@
 # Clock tree skew and insertion delay of one level, at SS, FF and TT, one corner a session.
 # LEVEL=cws_partition|cws_top ODB=4_cts.odb|6_final.odb [SPEF=6_final.spef] [OUT=folder] openroad -no_init -exit scripts/clock_tree.tcl
+# SKEW_LIMIT_PS and PARTITION_WINDOW_PS override the targets, for the check's own test only.
 
 # Targets, from the specification's clock trees
 # skew over every register of one clock, at each corner
-set skew_limit_ps 100
+set skew_limit_ps [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 100}]
 # a partition's registers (its pin's arrival plus the middle of its view's
 # clock tree paths) against the top's mean register arrival
-set partition_window_ps 50
+set partition_window_ps [expr {[info exists ::env(PARTITION_WINDOW_PS)] ? $::env(PARTITION_WINDOW_PS) : 50}]
 # Port-register spread and clock-pin slew are sign-off's clocks check; they are
 # printed here for the record and not judged.
 # the flow's clock tree clusters at most 20 sinks a buffer, so a clock net with more sinks was never built
@@ -336,7 +337,7 @@ foreach clock [all_clocks] {
       set last [expr {$time * 1e12 + $inside_max}]
       set offset [expr {($first + $last) / 2 - $mean * 1e12}]
       result $corner/$name/$partition [expr {abs($offset) <= $partition_window_ps}] \
-        [format "pin %.1f ps, registers inside %.1f to %.1f ps by the view, top mean %.1f ps, middle %+.1f ps from it (limit %d)" \
+        [format "pin %.1f ps, registers inside %.1f to %.1f ps by the view, top mean %.1f ps, middle %+.1f ps from it (limit %g)" \
         [expr {$time * 1e12}] $first $last [expr {$mean * 1e12}] $offset $partition_window_ps]
     }
   }

@@ -47,8 +47,36 @@ if [ -f "$built" ]; then
     expect "$out/built.log" "^pass  $corner/clk/tree "
   done
   grep -E '^(PASS|FAIL) clock_tree' "$out/built.log" | sed 's/^/note  built tree: /'
+
+  # a skew target that no tree meets
+  if SKEW_LIMIT_PS=5 LEVEL=cws_partition ODB=$built OUT=$out/tight \
+      openroad -no_init -exit scripts/clock_tree.tcl > "$out/tight.log" 2>&1; then
+    echo "FAIL  clock_tree passed a 5 ps skew target"
+    status=1
+  fi
+  expect "$out/tight.log" "^FAIL  slow/clk/registers .*limit 5"
 else
   echo "FAIL  $built not there: tree detection on a built tree not run"
+  status=1
+fi
+
+# the top's partitions against a window that no tree meets
+top=build/flow_top/results/asap7/cws_top/base
+top_odb=$top/6_final.odb
+top_spef=$top/6_final.spef
+if [ ! -f "$top_odb" ]; then
+  top_odb=$top/4_cts.odb
+  top_spef=
+fi
+if [ -f "$top_odb" ]; then
+  if PARTITION_WINDOW_PS=0.1 LEVEL=cws_top ODB=$top_odb SPEF=$top_spef OUT=$out/top_tight \
+      openroad -no_init -exit scripts/clock_tree.tcl > "$out/top_tight.log" 2>&1; then
+    echo "FAIL  clock_tree passed a 0.1 ps window for the partitions"
+    status=1
+  fi
+  expect "$out/top_tight.log" "^FAIL  slow/clk/u_partition[0-3] .*limit 0.1"
+else
+  echo "FAIL  no top database after the clock tree: the partition window was not tested"
   status=1
 fi
 

@@ -13,9 +13,9 @@ three 256x128 SRAMs, the result collector and the APB registers.
 ![cws_partition after routing](runs/pictures/cws_partition_route.png)
 
 The design is **not signed off**. Both levels have scan chains stitched by
-placement, designed clock trees and routing; the partition has a GDS and a
-full sign-off run with three small misses left, and the top is routed on the
-partition's views. Every open item is listed in `signoff/pending` with its
+placement and designed clock trees. The partition is routed, has a GDS and a
+full sign-off run with three small misses left; the top is through global
+routing on the partition's views, and has no GDS yet. Every open item is listed in `signoff/pending` with its
 figure.
 
 ## Targets and results
@@ -28,20 +28,20 @@ paths through an SRAM) are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 0.892 ns (1.121 GHz) | partition: setup +19.3 ps at SS, met at every corner | p03 |
-| setup and hold, both modes, SS and FF | met with 5% OCV | partition: hold -0.64 ps at SS and -3.06 ps at FF, one endpoint each; top: not signed off yet, ICG enables fed from `s_axis_tvalid` miss setup by about 200 ps after the tree | p03, t02 |
+| setup and hold, both modes, SS and FF | met with 5% OCV | partition: hold -0.64 ps at SS and -3.06 ps at FF, one endpoint each; top: not signed off yet; after global routing the clock-gate enables fed from `s_axis_tvalid` miss setup by 312 ps (163 endpoints), hold met | p03, t02 |
 | throughput | at least 1,777 pixels per 1,000 cycles | 1,777.8 (workload run) | f01 |
 | result latency | at most 16 cycles from the last candidate read | 12 to 15 edges from the bank read and 13 to 16 from the codebook read, partitions 0 to 3 (`scripts/result_latency.py`) | f02 |
-| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 2 to 4 buffers or inverters, 371 to 422 ps against 540 ps (`scripts/broadcast.tcl`, placed top) | t01 |
+| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 1 or 2 buffers or inverters, 308 to 327 ps from the register's clock pin against 540 ps (`scripts/broadcast.tcl`, top after the clock tree, estimate) | t02 |
 | SLVT share | at most 35% of cells at each level | partition 23.2%, top 18.2% of its own cells (synthesised), 22.7% over the whole | p03 |
 | static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS) at 1.25 times, against its 1.0% share; top not analysed yet | p03 |
 | SRAM power | 4 mW per 64x256 at full rate | 4.005 mW each | p03 |
-| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine | partition skew 49.6 ps, insertion 281.7 ps at SS; top tree aligned to the partitions' registers within 2 ps at the tree step | p03, t02 |
+| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine | partition skew 49.6 ps, insertion 281.7 ps at SS; top: partitions' registers within 11 ps of the spine at SS but 40 to 57 ps at FF, spine skew 132 ps (estimate after the tree, missed) | p03, t02 |
 | scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | partition: 8 chains of 487 or 488, 3,900 of 3,900 flops, flushed; top: 6 clk chains of 517 or 518 and 2 pclk chains of 379 stitched, not flushed on the final netlist yet | p03, t02 |
 | partition cells | about 26,000 (limit 52,000) | 30,316 after synthesis, 36,465 placed | s01, p03 |
 | top cells | about 14,000 of its own (limit 28,000) | 14,438 after synthesis | t01 |
 | partition outline | about 1.6:1 at 53% | 203.0 x 127.4 um core, 1.57:1, 52.5% at the floorplan, 55.1% routed | p03 |
 | monitor keep-out | 8 x 8 um, no cells, no M1 to M4 routing | no cell and no M1 to M4 shape inside | p03 |
-| top die | from the partition outline, the spine and the channels | 432 x 356 um: 2 x 207.36 + 9.94 + 2 x 3.6 wide, 2 x 131.76 + 89.91 + 2 x 1.2 tall (specification, the top) | t01 |
+| top die | from the partition outline, the spine and the channels | 432 x 356 um: two partitions (207.36 um) and a 10 um channel need 424.72 um across, two rows (131.76 um) and a 90 um spine need 353.52 um, and the rest goes to edge channels of 3.6 and 1.2 um (specification, the top) | t01 |
 | channels | at most 12 um | widest 9.94 um, no cells | t01 |
 | coverage | 90% of lines and branches | top 100% of lines, 277 of 280 branches; partition 100% and 48 of 49 | f02 |
 | mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20 | f02 |
@@ -67,7 +67,11 @@ Open, each listed in `signoff/pending`:
 - the partition's last misses (two hold endpoints under 4 ps, one leaf of
   clock pins at 73 ps against 60 at TT, one 323 ps slew and a port without
   its buffer), for an ECO on the routed database;
-- the top's full sign-off run, its GDS check and its flat timing;
+- the top's detailed routing, GDS and full sign-off run, and the project
+  checks that need them (scan flush, flat timing, IR maps, SRAM power);
+- the top's clock tree: the spine's registers spread 132 ps against the
+  100 ps target, and the partitions are aligned at SS but 40 to 57 ps off at
+  FF;
 - at the top, the clock-gate enables of the load registers are fed from
   `s_axis_tvalid` and miss setup by about 200 ps once the gates are clocked
   ahead of their registers; the planned fix is an input register at the west
