@@ -1,5 +1,6 @@
 # cws_top after the clock tree: SRAM and partition clocks, budgets on the tree, repair
 source $::env(CWS_FLOW_DIR)/lib/clock.tcl
+source $::env(CWS_BLOCK_DIR)/clock_feed.tcl
 source $::env(CWS_FLOW_DIR)/lib/checks.tcl
 source $::env(CWS_FLOW_DIR)/lib/report.tcl
 
@@ -11,7 +12,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-feed_block_clocks clk $::env(CWS_PARTITION_VIEWS)/cws_partition_slow.lib \
+balance_clock_gates clk BUFx4f_ASAP7_75t_L 15
+balance_clock_gates pclk BUFx4f_ASAP7_75t_L 15
+feed_block_clocks clk $::env(CWS_PARTITION_VIEWS) \
   BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 detailed_placement
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 # cws_top before the clock tree
 source $::env(CWS_FLOW_DIR)/lib/clock.tcl
+source $::env(CWS_BLOCK_DIR)/clock_feed.tcl
 
 # Clock wire on M5, as in the partition
 set_wire_rc -clock -layer M5

@@ -4,7 +4,7 @@
 TOP_WORK  := $(ROOT)/build/flow_top
 TOP       := $(TOP_WORK)/results/asap7/cws_top/base
 TOP_VIEWS := $(TOP_WORK)/results/asap7/cws_partition/base
-TOP_CORES := 4
+TOP_CORES := 8
 PYTHON    ?= python3
 
 # $(call orfs_top,BLOCK) TARGETS...: the top's own work tree, and its thread count
@@ -91,7 +91,7 @@ $(TOP)/3_place.ok: $(TOP)/2_floorplan.ok $(TOP_PLACE)
 	$(call top_run,cws_top/images.tcl,3_place_image,CWS_IMAGE_DB=3_place.odb)
 	touch $@
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.ok lib/clock.tcl cws_top/cts_pre.tcl cws_top/cts_post.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.ok lib/clock.tcl cws_top/clock_feed.tcl cws_top/cts_pre.tcl cws_top/cts_post.tcl
 	$(call orfs_top,cws_top) clean_cts
 	$(call orfs_top,cws_top) cts
 	$(call top_run,cws_top/images.tcl,4_cts_image,CWS_IMAGE_DB=4_cts.odb)

@@ -1,0 +1,256 @@
+# Top clock structure: arrivals by corner, clock-gate branches, partition feed
+
+# Clock arrival at a pin, in ps, midway between its early and late rising
+# edge, at each loaded corner: {slow fast}. The path iterator gives one path
+# a corner, and the slow corner's is the later. With one corner loaded both
+# figures are that corner's.
+proc clock_arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set edges {}
+  foreach min_max {max min} {
+    set values {}
+    set iterator [$vertex path_iterator rise $min_max]
+    while {[$iterator has_next]} {
+      lappend values [[$iterator next] arrival]
+    }
+    $iterator finish
+    if {![llength $values]} {
+      utl::error FLW 985 "no clock arrival at [get_full_name $pin]"
+    }
+    lappend edges [lsort -real $values]
+  }
+  lassign $edges late early
+  return [list [expr {([lindex $late end] + [lindex $early end]) / 2 * 1e12}] \
+               [expr {([lindex $late 0] + [lindex $early 0]) / 2 * 1e12}]]
+}
+
+# Clock pins of the flops of one clock; clock gates, SRAMs and blocks left out
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master] || $master eq "cws_partition"} continue
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    utl::error FLW 986 "no registers on $clock"
+  }
+  return $pins
+}
+
+# Mean clock arrival over a list of clock pins, in ps: {slow fast}
+proc mean_arrivals {pins} {
+  # arrivals are found lazily; a slack query brings the graph up to date
+  sta::worst_slack_cmd max
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    lassign [clock_arrivals $pin] pin_slow pin_fast
+    set slow [expr {$slow + $pin_slow}]
+    set fast [expr {$fast + $pin_fast}]
+  }
+  set count [llength $pins]
+  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+}
+
+# The clock gate that a register's clock comes through, or "".
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return $inst }
+    if {![string match BUF* $master] && ![string match *INV* $master]} { return "" }
+    set net NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} { set net [$pin getNet] }
+    }
+  }
+  return ""
+}
+
+# The tree builder balances a clock gate's branch against the free branches
+# only coarsely, and here the gated registers came out about 100 ps ahead of
+# the rest. Each gate whose registers are early by more than the tolerance at
+# the slow corner gets delay buffers ahead of its clock pin, one at a time,
+# until its registers meet the mean of the ungated registers.
+proc balance_clock_gates {clock delay_master tolerance} {
+  set block [ord::get_db_block]
+  set branches [dict create]
+  set free {}
+  foreach pin [register_clock_pins $clock] {
+    lassign [sta::sta_to_db_pin $pin] iterm bterm
+    set gate [clock_gate_of $iterm]
+    if {$gate eq ""} {
+      lappend free $pin
+    } else {
+      dict lappend branches [$gate getName] $pin
+    }
+  }
+  set target [lindex [mean_arrivals $free] 0]
+  set added 0
+  dict for {name pins} $branches {
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    set arrival [lindex [mean_arrivals $pins] 0]
+    set before $arrival
+    set stages 0
+    set step 0.0
+    while {$target - $arrival > $tolerance && $arrival + $step / 2 < $target && $stages < 12} {
+      set net [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect [clock_buffer $delay_master ${name}_clock_delay_$stages $net $x $y]
+      incr stages
+      estimate_parasitics -placement
+      set previous $arrival
+      set arrival [lindex [mean_arrivals $pins] 0]
+      set step [expr {$arrival - $previous}]
+    }
+    incr added $stages
+    if {$stages} {
+      utl::info FLW 992 [format "%s: %d registers from %.1f to %.1f ps with %d delay stages (target %.1f ps)" \
+        $name [llength $pins] $before $arrival $stages $target]
+    }
+  }
+  utl::info FLW 993 [format "%d clock gates, %d delay stages added, ungated registers at %.1f ps" \
+    [dict size $branches] $added $target]
+}
+
+# Partition clock feed
+
+# The partitions' clock pins come off the clock net before the tree is built.
+proc detach_block_clocks {master pin} {
+  global cws_block_clocks
+  set cws_block_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set iterm [$inst findITerm $pin]
+    lappend cws_block_clocks $iterm
+    $iterm disconnect
+  }
+  utl::info FLW 987 "[llength $cws_block_clocks] $master clock pins taken off the clock net"
+}
+
+# A new buffer of a master between a net and a new net, at a place.
+proc clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} { $pin connect $input }
+    if {[$pin isOutputSignal]} { $pin connect $output }
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Each partition's registers sit behind its own tree, whose insertion delay
+# its timing views give as min and max clock tree paths. The partitions are
+# fed from the clock port through a buffer at the port, one in the middle of
+# their clock pins and one at each pin, as early as the floorplan allows. The
+# spine's whole tree is then delayed by a chain of buffers at its root until
+# its registers' mean arrival meets the partitions' registers (pin arrival
+# plus the middle of the view's insertion). The chain and the partitions'
+# trees do not scale alike from the slow to the fast corner, so the chain
+# length is the one that leaves the smaller of the two corners' misalignments.
+proc view_insertion {view} {
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  set inside {}
+  foreach side {min max} {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\(scalar\)\s*\{\s*values\s*\("([-0-9.eE]+)"} $side]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 988 "no $side clock tree path in $view"
+    }
+    lappend inside $value
+  }
+  return [expr {([lindex $inside 0] + [lindex $inside 1]) / 2}]
+}
+
+# the larger misalignment of two corners, in ps
+proc misalignment {spine target} {
+  return [expr {max(abs([lindex $spine 0] - [lindex $target 0]), abs([lindex $spine 1] - [lindex $target 1]))}]
+}
+
+proc feed_block_clocks {port views trunk_master pin_master delay_master} {
+  global cws_block_clocks
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $port] getNet]
+  set insertion [list [view_insertion $views/cws_partition_slow.lib] [view_insertion $views/cws_partition_fast.lib]]
+
+  # the spine's tree root, the one load left on the port's net
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} {
+    utl::error FLW 989 "[llength $loads] loads on $port after the tree, one expected"
+  }
+  set tree_input [lindex $loads 0]
+  lassign [$tree_input getAvgXY] found tree_x tree_y
+
+  # a buffer at the port, a second at the middle of the partitions' clock
+  # pins, then one at each pin
+  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set trunk [clock_buffer $trunk_master ${port}_partition_trunk $root \
+    [$port_box xMax] [$port_box yMin]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $cws_block_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $cws_block_clocks]
+  set trunk [clock_buffer $trunk_master ${port}_partition_branch $trunk \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set pins {}
+  foreach iterm $cws_block_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set name "[[$iterm getInst] getName]_clock"
+    $iterm connect [clock_buffer $pin_master $name $trunk $x $y]
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  estimate_parasitics -placement
+
+  set pin_arrival [mean_arrivals $pins]
+  set target [list [expr {[lindex $pin_arrival 0] + [lindex $insertion 0]}] \
+                   [expr {[lindex $pin_arrival 1] + [lindex $insertion 1]}]]
+
+  # delay chain ahead of the spine's tree
+  set registers [register_clock_pins $port]
+  set spine [mean_arrivals $registers]
+  utl::info FLW 990 [format "partition pins %.1f/%.1f ps, their registers %.1f/%.1f ps, spine registers %.1f/%.1f ps (slow/fast)" \
+    {*}$pin_arrival {*}$target {*}$spine]
+  set stages 0
+  while {$stages < 24} {
+    set net [$tree_input getNet]
+    set name ${port}_spine_delay_$stages
+    $tree_input disconnect
+    $tree_input connect [clock_buffer $delay_master $name $net $tree_x $tree_y]
+    estimate_parasitics -placement
+    set longer [mean_arrivals $registers]
+    if {[misalignment $longer $target] >= [misalignment $spine $target]} {
+      # one stage too many: take it out again
+      $tree_input disconnect
+      $tree_input connect $net
+      odb::dbInst_destroy [$block findInst $name]
+      odb::dbNet_destroy [$block findNet $name]
+      estimate_parasitics -placement
+      break
+    }
+    set spine $longer
+    incr stages
+  }
+  utl::info FLW 991 [format "%d delay stages ahead of the spine's tree: spine registers %.1f/%.1f ps against %.1f/%.1f ps" \
+    $stages {*}$spine {*}$target]
+}
