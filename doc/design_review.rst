@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it and worked concrete cases through it. A second
 reading of the plan later added R-14 and R-15, and the four-state reset
-simulation of the implementation added R-16. Each row below is a fault that
+simulation of the implementation added R-16. The input register that the
+top's first routed timing called for (R-17) changed the architecture, so the
+changed plan was reviewed the same way, which added R-18 and R-19. Each row below is a fault that
 was shown with a failing case, the fix taken into the plan and the
 specification, and the bench run or implementation run that shows it fixed.
 Bench runs are named by their plusarg (``+test=NAME``). Rows whose run does not
@@ -163,6 +165,44 @@ exist yet say which run will cover them.
        same edge.
      - ``scripts/reset_xsim.py``, cold sequence (resets applied and released
        with no clock), on the RTL and the synthesised netlists
+
+   * - R-17
+     - high
+     - The load registers' clock-gate enables were computed from
+       ``s_axis_tvalid``, which arrives 400 ps into the cycle, and the gates
+       sit near the partitions at the far end of the spine and are clocked
+       about 250 ps ahead of their registers: setup -312 ps at global routing
+       on 163 endpoints (run t02).
+     - Every beat first lands in an input register at the west edge of the
+       spine, loaded whenever it is empty or its beat is taken, so
+       ``s_axis_tready`` comes from a register and the distributor works from
+       registers. A slot that starts from idle now returns its first result
+       ``36T + 16`` edges after the port accepts its last beat.
+     - every bench run on the changed RTL (``mixed`` checks the ``36T + 16``);
+       top timing after routing (run t03)
+   * - R-18
+     - medium
+     - Once the core has stopped, the port has already accepted the first
+       beat of the next block into the input register. A core-only reset then
+       drops it, and a stream master that is not reset goes on with the
+       block's second beat, which the core takes as a first beat (a malformed
+       block and ``SIZE_ERROR``).
+     - The interface states that ``rst_n`` drops the waiting beat, also when
+       stopped, and that the stream master is reset with ``rst_n`` and
+       restarts with a block's first beat. The alternative, keeping the port
+       at a block boundary, would bring ``s_axis_tlast`` back into the ready
+       logic.
+     - ``reset_core`` and ``reset_apb``: the source restarts with
+       ``rst_n``, and a beat waiting in the input register forms no block
+   * - R-19
+     - low
+     - The interface still said that ``ENABLE`` accepts blocks and that
+       ``STOPPED`` means every accepted block is finished, while a beat of the
+       next block can wait in the input register with ``STOPPED`` high.
+     - ``ENABLE`` and ``STOPPED`` are defined on blocks taken from the input
+       register, and the waiting beat is stated.
+     - ``reset_apb`` and ``codebook``: a beat waits while the core is stopped
+       and is taken once ``ENABLE`` is high again
 
 The latency table was also checked in the review: counted from the bank read
 the last result beat leaves at edge 15, and from the codebook read one edge

@@ -182,12 +182,24 @@ block's result beat carries the ``malformed`` flag. A block cut short by an earl
 sequence number like any other. Bits 55:18 of its result beat (type, wedge,
 candidate and cost) are not defined.
 
-``s_axis_tready`` is low while ``rst_n`` is low (it falls with ``rst_n``, with
-no clock edge needed), while the load banks hold a closed batch that waits for
-the search, and, between blocks, while ``ENABLE`` is low. In every other cycle it is high. It does not depend on
-``s_axis_tvalid`` in the same cycle. Once ``rst_n`` is released in functional mode,
+Each accepted beat is held in an input register until the distributor takes
+it. ``s_axis_tready`` is high exactly when that register is empty or its beat
+is taken in the same cycle, and low while ``rst_n`` is low (it falls with ``rst_n``, with
+no clock edge needed). The distributor does not take a beat while the load
+banks hold a closed batch that waits for the search, or between blocks while
+``ENABLE`` is low, so in those cycles the port accepts one more beat and then
+holds ``s_axis_tready`` low. It does not depend on ``s_axis_tvalid`` in the
+same cycle. Once ``rst_n`` is released in functional mode,
 ``s_axis_tready`` stays low for at least two cycles; the first beat accepted
 after that starts a new block.
+
+``rst_n`` drops every beat the core holds, the one in the input register
+included, also when the core is stopped. The stream master is therefore
+expected to be reset with ``rst_n`` and to start again with the first beat of
+a block. For example, once the core has stopped, the first beat of the next
+block can be waiting in the input register, and a master that is not reset
+would go on with that block's second beat, which the core then takes as a
+first beat.
 
 Result stream
 -------------
@@ -254,7 +266,7 @@ not listed read 0 and ignore writes, without an error.
    * - 0x000
      - ``CTRL``
      - RW
-     - bit 0 ``ENABLE``: accept and search blocks
+     - bit 0 ``ENABLE``: take and search blocks
    * - 0x004
      - ``STATUS``
      - RO, W1C
@@ -283,8 +295,10 @@ not listed read 0 and ignore writes, without an error.
 Every register resets to 0 on ``presetn``.
 
 ``STOPPED`` is the core's stopped flag seen through a synchroniser. It is high
-once the core has seen ``ENABLE`` low, has finished every block it accepted and
-has delivered their results; it falls once the core sees ``ENABLE`` high.
+once the core has seen ``ENABLE`` low, has finished every block it took and
+has delivered their results; it falls once the core sees ``ENABLE`` high. The
+first beat of the next block may wait in the input register while
+``STOPPED`` is high.
 
 ``CORE_RESET`` is high while ``rst_n`` is low and for a few ``pclk`` cycles
 after it is released. It rises with ``rst_n`` falling, with no clock edge needed.
@@ -349,6 +363,8 @@ Requests that meet
      - the request is dropped and ``COMMIT_DROPPED`` is set; the core's sets are cleared to 0
    * - ``s_axis`` beat in the cycle ``rst_n`` falls
      - not accepted (``s_axis_tready`` is already low)
+   * - ``rst_n`` against a beat waiting in the input register
+     - the beat is dropped, also when the core is stopped; the stream master restarts with the first beat of a block
    * - ``m_axis`` beat in the cycle ``rst_n`` falls
      - not sent (``m_axis_tvalid`` is already low); the result is lost
    * - end-of-batch flag against a full batch

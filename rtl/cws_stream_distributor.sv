@@ -2,8 +2,9 @@
 // batches, and writes each beat into the load bank of partition k mod 4 at
 // slot k div 4. Each bank keeps the description of the batch it holds; a
 // closed batch waits in its bank until the sequencer takes it, and from the
-// take on we load the bank the sequencer has just freed. The load registers
-// are the only stage between s_axis and the partition pins.
+// take on we load the bank the sequencer has just freed. Every beat passes
+// the input register at the west edge of the spine and a load register
+// before it reaches a partition pin.
 module cws_stream_distributor
   import cws_pkg::*;
 #(
@@ -61,7 +62,31 @@ module cws_stream_distributor
     slot_beats = REMAINING_W'(12) * REMAINING_W'(last_tile(size) + 4'd1);
   endfunction
 
+  // input register
+  logic               port_ready_q;
+  logic               in_valid_q;
+  logic [WORD_W-1:0]  in_data_q;
+  logic [7:0]         in_user_q;
+  logic               in_last_q;
+  logic               in_clk;
+
+  // The register loads on every cycle with s_axis_tready high, so its
+  // enable comes from a register and never from the late s_axis inputs.
+  cws_clock_gate u_in_gate (
+    .clk_i       (clk_i),
+    .enable_i    (port_ready_q),
+    .scan_en_i   (scan_en_i),
+    .gated_clk_o (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data_q <= s_axis_tdata_i;
+    in_user_q <= s_axis_tuser_i;
+    in_last_q <= s_axis_tlast_i;
+  end
+
   logic               tready_q;
+  logic               tready_next;
   logic               in_block_q;
   logic               dropping_q;
   logic               hold_q;
@@ -87,9 +112,9 @@ module cws_stream_distributor
   logic [1:0][15:0]   bank_seq_q;
   logic [1:0][15:0]   bank_malformed_q;
 
-  // The s_axis inputs arrive late in the cycle, so everything that does not
-  // depend on them is prepared from registers first, and tvalid, tlast and
-  // tuser only select between prepared values further down.
+  // The beat reaches the load registers at the far end of the spine, so
+  // everything that does not depend on it is prepared first, and the beat's
+  // valid, last and user bits only select between prepared values further down.
   logic [4:0]         open_blocks;
   logic [1:0]         open_size;
   logic               open_nonempty;
@@ -136,15 +161,15 @@ module cws_stream_distributor
   logic [3:0]         block_index;
   logic               beat_bank;
 
-  assign accept = s_axis_tvalid_i && tready_q;
+  assign accept = in_valid_q && tready_q;
   assign data_beat = accept && !dropping_q;
-  assign header_size = s_axis_tuser_i[1:0];
-  assign header_eob = s_axis_tuser_i[7];
-  assign header_weight = (s_axis_tuser_i[6:2] > WEIGHT_MAX) ? WEIGHT_MAX : s_axis_tuser_i[6:2];
+  assign header_size = in_user_q[1:0];
+  assign header_eob = in_user_q[7];
+  assign header_weight = (in_user_q[6:2] > WEIGHT_MAX) ? WEIGHT_MAX : in_user_q[6:2];
   assign close_first = batch_last_block || header_eob || !enable_i || (slot_last_block && ends_soon[header_size]);
   assign size_change = data_beat && first_beat && size_differs[header_size];
-  assign block_end = data_beat && (s_axis_tlast_i || count_end);
-  assign malformed = data_beat && (s_axis_tlast_i != count_end);
+  assign block_end = data_beat && (in_last_q || count_end);
+  assign malformed = data_beat && (in_last_q != count_end);
   assign end_close = block_end && !size_change && (first_beat ? close_first : close_cont);
   assign block_index = size_change ? 4'd0 : open_blocks[3:0];
   assign beat_bank = open_bank_q ^ size_change;
@@ -188,29 +213,53 @@ module cws_stream_distributor
   assign ready_drop = !busy_stay && enable_i;
 
   assign ready_cont_end = !(close_cont ? busy_flip : busy_stay) && enable_i;
-  assign ready_cont = (s_axis_tlast_i || count_end) ? ready_cont_end : !busy_stay;
+  assign ready_cont = (in_last_q || count_end) ? ready_cont_end : !busy_stay;
 
   always_comb begin
     if (size_differs[header_size]) begin
-      ready_first = !busy_flip && !search_active_i && (!s_axis_tlast_i || enable_i);
-    end else if (s_axis_tlast_i) begin
+      ready_first = !busy_flip && !search_active_i && (!in_last_q || enable_i);
+    end else if (in_last_q) begin
       ready_first = !(close_first ? busy_flip : busy_stay) && enable_i;
     end else begin
       ready_first = !busy_stay;
     end
   end
 
+  always_comb begin
+    if (!accept) begin
+      tready_next = ready_idle;
+    end else if (dropping_q) begin
+      tready_next = ready_drop;
+    end else begin
+      tready_next = first_beat ? ready_first : ready_cont;
+    end
+  end
+
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
       tready_q <= 1'b0;
-    end else if (!accept) begin
-      tready_q <= ready_idle;
-    end else if (dropping_q) begin
-      tready_q <= ready_drop;
     end else begin
-      tready_q <= first_beat ? ready_first : ready_cont;
+      tready_q <= tready_next;
     end
   end
+
+  // The input register takes a beat whenever it is empty or its beat is
+  // taken in this cycle, so s_axis_tready also comes from a register.
+  logic               in_valid_next;
+
+  assign in_valid_next = port_ready_q ? s_axis_tvalid_i : in_valid_q;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      in_valid_q <= 1'b0;
+      port_ready_q <= 1'b0;
+    end else begin
+      in_valid_q <= in_valid_next;
+      port_ready_q <= !in_valid_next || tready_next;
+    end
+  end
+
+  assign s_axis_tready_o = port_ready_q;
 
   // block state
   always_ff @(posedge clk_i) begin
@@ -232,9 +281,9 @@ module cws_stream_distributor
         in_block_q <= !block_end;
       end
 
-      if (block_end && count_end && !s_axis_tlast_i) begin
+      if (block_end && count_end && !in_last_q) begin
         dropping_q <= 1'b1;
-      end else if (accept && dropping_q && s_axis_tlast_i) begin
+      end else if (accept && dropping_q && in_last_q) begin
         dropping_q <= 1'b0;
       end
 
@@ -268,7 +317,7 @@ module cws_stream_distributor
     end
   end
 
-  // A malformed block is recorded in its bank one cycle late, off the s_axis
+  // A malformed block is recorded in its bank one cycle late, off the beat's
   // paths; the closed batch sees the bit still on its way.
   always_ff @(posedge clk_i) begin
     malformed_bank_q <= beat_bank;
@@ -332,7 +381,6 @@ module cws_stream_distributor
   assign closed_seq_o = bank_seq_q[!open_bank_q];
   assign closed_malformed_o = bank_malformed_q[!open_bank_q] | malformed_late;
 
-  assign s_axis_tready_o = tready_q;
   assign idle_o = !in_block_q && !hold_q && !open_nonempty && !pending_q;
   assign malformed_o = malformed_q;
 
@@ -382,7 +430,7 @@ module cws_stream_distributor
       part_bank_q <= beat_bank;
       part_plane_q <= first_beat ? PLANE_PRED0 : plane_q;
       part_addr_q <= beat_addr;
-      part_data_q <= s_axis_tdata_i;
+      part_data_q <= in_data_q;
       if (first_beat) begin
         part_weight_q <= header_weight;
       end

@@ -56,7 +56,10 @@ module cws_top
   // A partition takes its reset through two registers, so the spine leaves
   // reset two edges after the partitions' feed. Both then start at the same
   // edge, and after a reset without a running clock no spine unit samples a
-  // partition output that has not been reset yet.
+  // partition output that has not been reset yet. The stream ports are gated
+  // by the first synchroniser, one asynchronous stage nearer rst_n, because
+  // the gate on m_axis_tvalid sits at the far end of the spine; the registers
+  // behind both ports are still held in reset for two more edges.
   cws_reset_sync u_spine_reset_sync (
     .clk_i       (clk),
     .rst_ni      (partition_feed_rst_n),
@@ -172,7 +175,7 @@ module cws_top
     .load_data_o          (load_data)
   );
 
-  assign s_axis_tready = tready && core_rst_n;
+  assign s_axis_tready = tready && partition_feed_rst_n;
 
   // batch sequencer
   logic                         collector_empty;
@@ -383,6 +386,6 @@ module cws_top
     .empty_o          (collector_empty)
   );
 
-  assign m_axis_tvalid = tvalid && core_rst_n;
+  assign m_axis_tvalid = tvalid && partition_feed_rst_n;
 
 endmodule

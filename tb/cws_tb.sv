@@ -31,11 +31,15 @@ module cws_tb;
   // SRAMs take that row at X+1 (edge -1 of the latency table) and the bank SRAMs at X+2 (edge 0), so
   // partition 0's result is on m_axis from X+14 (edge 12) and is taken at X+15, and partitions 1 to 3
   // follow one edge apart. A batch that closes with no search running has its first command loaded at
-  // the edge after the one that accepts its last beat. The first result of such a slot is therefore
-  // taken 36*T + 15 edges after the last beat. Between two slots the first results are 36*T apart
-  // (T of the later slot) plus the idle cycles the sequencer left.
+  // the edge after the one at which the distributor takes its last beat from the input register. The
+  // first result of such a slot is therefore taken 36*T + 15 edges after that take, and 36*T + 16
+  // after the port accepted the beat when the stream did not wait. Between two slots the first
+  // results are 36*T apart (T of the later slot) plus the idle cycles the sequencer left.
   localparam int RESULT_LATENCY = 14;
   localparam int START_EDGES = 1;
+
+  // s_axis_tready rises after this many clk edges that follow the rst_n release
+  localparam int READY_EDGES = 5;
 
   // result fields checked for a malformed block: reserved, malformed, size and seq
   localparam logic [63:0] MASK_ALL = '1;
@@ -443,22 +447,37 @@ module cws_tb;
   int tx_gap_percent = 0;
   int tx_idle_left = 0;
   bit tx_release = 1'b0;
-  bit tx_in_block = 1'b0;
   longint tx_beats = 0;
   longint tx_accept_time [$];
   longint tx_block_end [$];
+  int tx_block_last [$];
+  int tx_block_beats = 0;
   int unsigned tx_random = 32'h2545_f491;
+
+  // Every accepted beat waits in the input register until the distributor takes it. s_axis_tready is
+  // high only while that register is empty or its beat is taken in the same cycle, so a held beat is
+  // taken at the first edge after its accept with s_axis_tready high. A core reset drops it (-1).
+  bit tx_held = 1'b0;
+  longint tx_take_time [$];
 
   always @(posedge clk) begin
     bit accepted;
     bit present;
     accepted = s_axis_tvalid && s_axis_tready;
+    if (armed && rst_n && tx_held && s_axis_tready) begin
+      tx_take_time.push_back(cycle);
+      tx_held = 1'b0;
+    end
     if (armed && accepted) begin
       if (!rst_n) fail("s_axis beat accepted while rst_n is low");
       tx_beats++;
       tx_accept_time.push_back(cycle);
-      tx_in_block = !s_axis_tlast;
-      if (s_axis_tlast) tx_block_end.push_back(cycle);
+      tx_held = 1'b1;
+      tx_block_beats = s_axis_tlast ? 0 : tx_block_beats + 1;
+      if (s_axis_tlast) begin
+        tx_block_end.push_back(cycle);
+        tx_block_last.push_back(int'(tx_beats) - 1);
+      end
       if (tx_queue.size() > 0) void'(tx_queue.pop_front());
     end
 
@@ -515,6 +534,10 @@ module cws_tb;
   logic [63:0] rx_stalled_data = '0;
   bit core_reset_seen = 1'b0;
   int since_release = 1000;
+  int release_edges = -1;
+  bit release_scan = 1'b0;
+  bit ctrl_enable = 1'b0;
+  int releases_timed [2] = '{0, 0};
 
   task automatic take_result(input logic [63:0] got);
     expect_t e;
@@ -542,6 +565,9 @@ module cws_tb;
 
   always @(negedge rst_n) begin
     core_reset_seen = 1'b1;
+    if (tx_held) tx_take_time.push_back(-1);
+    tx_held = 1'b0;
+    tx_block_beats = 0;
     #0.001;
     if (armed && s_axis_tready) fail("s_axis_tready did not fall with rst_n");
     if (armed && m_axis_tvalid) fail("m_axis_tvalid did not fall with rst_n");
@@ -569,6 +595,27 @@ module cws_tb;
     end
     rx_random = xorshift(rx_random);
     m_axis_tready <= (rx_random % 100) < rx_ready_percent;
+    if (rst_n && release_edges >= 0 && release_edges <= READY_EDGES) release_edges++;
+  end
+
+  // s_axis_tready after the rst_n release, whatever ENABLE says, as the input register starts empty.
+  // release_edges counts the clk edges since the release and is checked between edges.
+  always @(posedge rst_n) begin
+    release_edges = 0;
+    release_scan = scan_mode;
+  end
+
+  always @(negedge rst_n) release_edges = -1;
+
+  always @(negedge clk) begin
+    if (armed && rst_n && !release_scan && !scan_mode && release_edges >= 0 && release_edges <= READY_EDGES) begin
+      if (release_edges < READY_EDGES && s_axis_tready)
+        fail($sformatf("s_axis_tready high after %0d clk edges from the rst_n release", release_edges));
+      if (release_edges == READY_EDGES) begin
+        if (!s_axis_tready) fail("s_axis_tready still low after the fifth clk edge from the rst_n release");
+        else releases_timed[ctrl_enable]++;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -591,6 +638,7 @@ module cws_tb;
   always @(posedge presetn) presetn_rise_time = $realtime;
 
   always @(negedge presetn) begin
+    ctrl_enable = 1'b0;
     #0.001;
     if (armed && apb_pready) fail("apb_pready did not fall with presetn");
   end
@@ -631,6 +679,7 @@ module cws_tb;
       end while (!apb_done && !apb_abandon);
       apb_response_data = apb_rdata;
       apb_response_error = apb_error || apb_abandon;
+      if (apb_pwrite && apb_paddr == REG_CTRL && !apb_response_error) ctrl_enable = apb_pwdata[0];
       apb_abandon = 1'b0;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
@@ -815,7 +864,6 @@ module cws_tb;
     tx_queue.delete();
     expect_queue.delete();
     tx_release = 1'b0;
-    tx_in_block = 1'b0;
     next_seq = 0;
   endtask
 
@@ -914,6 +962,27 @@ module cws_tb;
     end
   endtask
 
+  // k counts blocks as tx_block_end does
+  function automatic bit block_taken(input int k);
+    return k < tx_block_last.size() && tx_block_last[k] < tx_take_time.size();
+  endfunction
+
+  function automatic longint block_take(input int k);
+    return tx_take_time[tx_block_last[k]];
+  endfunction
+
+  // Stopped between blocks with beats offered all along: the port has accepted exactly the first beat
+  // of the next block, which still waits in the input register, and every block ended since
+  // block_base has its result, counted from result_base.
+  task automatic check_held_beat(input string what, input int block_base, input int result_base);
+    if (tx_block_beats != 1 || !tx_held)
+      fail($sformatf("%s: %0d beats of the next block accepted and %0s held in the input register, expected one held",
+                     what, tx_block_beats, tx_held ? "one" : "none"));
+    if (rx_data.size() - result_base != tx_block_end.size() - block_base)
+      fail($sformatf("%s: %0d blocks ended at the port and %0d results", what, tx_block_end.size() - block_base,
+                     rx_data.size() - result_base));
+  endtask
+
   // every queued beat taken and every expected result seen
   task automatic drain_body(input string what);
     int waited;
@@ -963,8 +1032,10 @@ module cws_tb;
 
   task automatic check_plan_body(input string what);
     int r;
+    int k;
     longint previous;
     longint expected;
+    longint taken;
     int total;
     r = plan_result0;
     previous = -1;
@@ -980,12 +1051,23 @@ module cws_tb;
           fail($sformatf("%s: slot %0d result %0d taken %0d cycles after the one before", what, i, j,
                          rx_time[r + j] - rx_time[r + j - 1]));
       end
+      // The stream never waits in these plans, so the distributor takes each beat one edge after the
+      // port accepts it, and the result follows the accept by 36*T + 16.
       if (plan[i].after_block >= 0) begin
-        expected = tx_block_end[plan_block0 + plan[i].after_block] + slot_cycles(plan[i].tiles) + START_EDGES + RESULT_LATENCY;
-        if (rx_time[r] != expected)
-          fail($sformatf("%s: slot %0d first result taken %0d edges after the last beat of block %0d, expected %0d (36*T + %0d)",
-                         what, i, rx_time[r] - tx_block_end[plan_block0 + plan[i].after_block], plan[i].after_block,
-                         expected - tx_block_end[plan_block0 + plan[i].after_block], START_EDGES + RESULT_LATENCY));
+        k = plan_block0 + plan[i].after_block;
+        if (!block_taken(k) || block_take(k) < 0) begin
+          fail($sformatf("%s: the last beat of block %0d was never taken", what, plan[i].after_block));
+        end else begin
+          taken = block_take(k);
+          if (taken != tx_block_end[k] + 1)
+            fail($sformatf("%s: the last beat of block %0d waited %0d edges in the input register", what,
+                           plan[i].after_block, taken - tx_block_end[k] - 1));
+          expected = taken + slot_cycles(plan[i].tiles) + START_EDGES + RESULT_LATENCY;
+          if (rx_time[r] != expected)
+            fail($sformatf("%s: slot %0d first result %0d edges after block %0d's last beat was taken (%0d after its accept), expected %0d (36*T + %0d)",
+                           what, i, rx_time[r] - taken, plan[i].after_block, rx_time[r] - tx_block_end[k],
+                           expected - taken, START_EDGES + RESULT_LATENCY));
+        end
       end
       if (plan[i].gap >= 0 && previous >= 0) begin
         expected = previous + slot_cycles(plan[i].tiles) + plan[i].gap;
@@ -1208,8 +1290,8 @@ module cws_tb;
     // One 8x8 slot then sixteen 8x16 blocks. The first 8x16 slot is loaded with 48 of the 144 search
     // commands left, fewer than its 96 beats, so it closes alone and follows with no idle cycle. The
     // next batch is loaded during that slot's 288 cycles and stays open with 192 and with exactly 96
-    // commands left. It closes after three slots, with its last beat on the edge of the last command,
-    // and starts on the next edge.
+    // commands left. It closes after three slots, with its last beat taken on the edge of the last
+    // command, and starts on the next edge.
     plan_begin();
     queue_pool(0, 4, 0);
     queue_pool(1, 16, 0);
@@ -1275,8 +1357,8 @@ module cws_tb;
     // and follows with no idle cycle; left open, it would wait for the idle flush.
     plan_begin();
     queue_pool(3, 4, 0);
-    while (tx_block_end.size() < plan_block0 + 4) @(negedge clk);
-    last_command = tx_block_end[plan_block0 + 3] + START_EDGES + slot_cycles(16) - 1;
+    while (!block_taken(plan_block0 + 3)) @(negedge clk);
+    last_command = block_take(plan_block0 + 3) + START_EDGES + slot_cycles(16) - 1;
     while (cycle < last_command - 24 - 48) @(negedge clk);
     queue_pool(0, 4, 0);
     drain("8x8 slot late in a 16x16 search");
@@ -1443,16 +1525,44 @@ module cws_tb;
     wait_status(ST_CORE_RESET, 1'b0, 20, "CORE_RESET to fall");
     commit_set(0);
     for (int i = 0; i < 8; i++) queue_block((b + i) % case_blocks, 0, -1);
+    b += 8;
     drain("blocks after the last reset");
 
+    // ENABLE cleared in mid-stream: the first beat of the next block waits in the input register and
+    // the core reset drops it. The blocks after the reset are checked from their own first beats, and
+    // while ENABLE is still low the port accepts exactly one of their beats.
+    base = int'(tx_block_end.size());
+    results = rx_data.size();
+    for (int i = 0; i < 8; i++) queue_block((b + i) % case_blocks, 0, -1);
+    b += 8;
+    while (tx_block_end.size() < base + 2) @(negedge clk);
+    write_ok(REG_CTRL, 0, "CTRL write");
+    wait_status(ST_STOPPED, 1'b1, 400, "STOPPED with beats offered");
+    check_held_beat("stopped with beats offered", base, results);
+    wait_clk(100);
+    check_held_beat("100 cycles after the stop", base, results);
+    core_reset_assert(1'b0, 0.3);
+    core_reset_release();
+    base = int'(tx_block_end.size());
+    results = rx_data.size();
+    for (int i = 0; i < 4; i++) queue_zero_rate((b + i) % case_blocks);
+    b += 4;
+    wait_status(ST_CORE_RESET, 1'b0, 20, "CORE_RESET to fall");
+    wait_status(ST_STOPPED, 1'b1, 20, "STOPPED after the core reset");
+    wait_clk(100);
+    check_held_beat("ENABLE low after the core reset", base, results);
+    enable_core();
+    drain("blocks after a reset with a beat held");
+    commit_set(0);
+
     // A pulse of about one cycle once the last command of a slot is out, while its tiles are still in
-    // the partitions. From idle the slot's last command is loaded 36*T edges after its last beat.
+    // the partitions. From idle the slot's last command is loaded 36*T edges after its last beat is taken.
     base = int'(tx_block_end.size());
     results = rx_data.size();
     for (int i = 0; i < 4; i++) queue_block((b + i) % case_blocks, 0, -1);
     b += 4;
-    while (tx_block_end.size() < base + 4) @(negedge clk);
-    last_command = tx_block_end[base + 3] + START_EDGES + slot_cycles(4) - 1;
+    while (!block_taken(base + 3)) @(negedge clk);
+    last_command = block_take(base + 3) + START_EDGES + slot_cycles(4) - 1;
     while (cycle < last_command + 3) @(negedge clk);
     core_reset_assert(1'b0, 0.25);
     core_reset_release();
@@ -1547,14 +1657,15 @@ module cws_tb;
       read_expect(REG_RATE0 + 12'(4 * i), 0, '1, $sformatf("RATE[%0d] after presetn", i));
     read_expect(REG_STATUS, 0, 32'h1e, "STATUS after presetn");
 
-    // ENABLE is low: the core finishes what it accepted and stops at a block boundary
+    // ENABLE is low: the core finishes the blocks it took and stops at a block boundary. The first
+    // beat of the next block waits in the input register, forms no block and takes no sequence number
+    // until ENABLE is high again.
     wait_status(ST_STOPPED, 1'b1, 400, "STOPPED after presetn");
-    if (tx_in_block) fail("the core stopped inside a block");
-    if (rx_data.size() != tx_block_end.size())
-      fail($sformatf("stopped with %0d blocks accepted and %0d results", tx_block_end.size(), rx_data.size()));
+    check_held_beat("stopped after presetn", 0, 0);
     base = int'(tx_beats);
     wait_clk(300);
     if (tx_beats != base) fail("beats accepted while stopped");
+    check_held_beat("300 cycles after the stop", 0, 0);
     enable_core();
     drain("blocks after presetn");
 
@@ -1678,6 +1789,8 @@ module cws_tb;
     int row;
     int count;
     int first;
+    int block_base;
+    int result_base;
     real release_time;
     int offsets [7] = '{-5, -2, 0, 1, 2, 4, 9};
     bit used [4];
@@ -1737,8 +1850,17 @@ module cws_tb;
       enable_core();
     end
 
-    // stopped: the window is open, later results use the new rows
+    // Stopped: the window is open, later results use the new rows. The blocks are offered first, so
+    // their first beat waits in the input register while the rows are written.
     stop_core();
+    block_base = tx_block_end.size();
+    result_base = rx_data.size();
+    for (int b = 0; b < case_blocks; b++) begin
+      queue_beats(b, -1, 1'b0, 1'b0);
+      push_expect(file_expect(b, 0, 1'b1), '0, 1'b0);
+    end
+    wait_clk(20);
+    check_held_beat("stopped with blocks offered", block_base, result_base);
     for (int r = 0; r < ROWS; r++) begin
       if (used[r >= 512 ? 0 : r >= 384 ? 1 : r >= 256 ? 2 : 3] && codebook[r] != codebook_alt[r]) begin
         write_ok(REG_CB_ADDR, r, "CB_ADDR write");
@@ -1750,11 +1872,9 @@ module cws_tb;
     write_ok(REG_CB_ADDR, 576, "CB_ADDR write");
     write_refused(REG_CB_WRITE, 0, "window write to row 576");
     read_expect(REG_CB_ADDR, 576, 32'h3ff, "CB_ADDR after a refused window write");
+    check_status(ST_STOPPED, 1'b1, "STOPPED with a beat in the input register");
+    check_held_beat("window written with a beat waiting", block_base, result_base);
     enable_core();
-    for (int b = 0; b < case_blocks; b++) begin
-      queue_beats(b, -1, 1'b0, 1'b0);
-      push_expect(file_expect(b, 0, 1'b1), '0, 1'b0);
-    end
     drain("results with the new rows");
 
     // rst_n against the window
@@ -1875,11 +1995,11 @@ module cws_tb;
     push_expect(malformed_result(b), '0, 1'b0);
   endtask
 
-  // beats first to last of the run taken on consecutive edges, tvalid being held high
+  // beats first to last of the run accepted on consecutive edges, tvalid being held high
   task automatic check_steady(input int first, input int last, input string what);
     for (int i = first + 1; i <= last; i++) begin
       if (tx_accept_time[i] != tx_accept_time[i - 1] + 1) begin
-        fail($sformatf("%s: beat %0d taken %0d cycles after the one before, with no batch waiting",
+        fail($sformatf("%s: beat %0d accepted %0d cycles after the one before, with the input register free",
                        what, i - first, tx_accept_time[i] - tx_accept_time[i - 1]));
         return;
       end
@@ -1888,9 +2008,10 @@ module cws_tb;
 
   // Malformed blocks that end their batch. From idle the sequencer takes the batch in the next cycle,
   // while the block's malformed bit is still on its way to the bank. In endings 5 and 6 a one-beat block
-  // closes the batch while the first batch is searched, so the next beat must wait for that search to
-  // end. We play each ending twice so that it closes a batch in each bank, with a batch of one block in
-  // between when the ending forms an even number of batches.
+  // closes the batch while the first batch is searched. The port still accepts the next beat, which
+  // then waits in the input register until that search ends. We play each ending twice so that it
+  // closes a batch in each bank, with a batch of one block in between when the ending forms an even
+  // number of batches.
   task automatic malformed_batch_ends(input int good);
     int batches [7] = '{1, 1, 1, 2, 2, 3, 3};
     int ones;
@@ -1951,12 +2072,14 @@ module cws_tb;
           check_steady(first_beat, int'(tx_beats) - 1, what);
         end else begin
           waited = first_beat + 4 * 12 + ones;
-          check_steady(first_beat, waited - 1, what);
+          check_steady(first_beat, waited, what);
           // the freed bank is loaded from the first command of the next batch on
           earliest = rx_time[first_result] - RESULT_LATENCY;
-          if (tx_accept_time[waited] < earliest)
+          if (tx_take_time[waited] < 0)
+            fail($sformatf("%s: the beat after the closed batch was never taken", what));
+          else if (tx_take_time[waited] < earliest)
             fail($sformatf("%s: beat taken %0d edges before the search of the first batch ended", what,
-                           earliest - tx_accept_time[waited]));
+                           earliest - tx_take_time[waited]));
         end
       end
     end
@@ -2190,6 +2313,9 @@ module cws_tb;
 
   task automatic end_run();
     if (expect_queue.size() != 0) fail($sformatf("%0d results never arrived", expect_queue.size()));
+    if (releases_timed[0] + releases_timed[1] == 0) fail("s_axis_tready was not timed after any rst_n release");
+    $display("s_axis_tready timed after %0d rst_n releases with ENABLE low and %0d with ENABLE high",
+             releases_timed[0], releases_timed[1]);
     finish_run();
   endtask
 
