@@ -158,9 +158,13 @@ proc clock_buffer {master name input x y} {
 # their clock pins and one at each pin, as early as the floorplan allows. The
 # spine's whole tree is then delayed by a chain of buffers at its root until
 # its registers' mean arrival meets the partitions' registers (pin arrival
-# plus the middle of the view's insertion). The chain and the partitions'
-# trees do not scale alike from the slow to the fast corner, so the chain
-# length is the one that leaves the smaller of the two corners' misalignments.
+# plus the middle of the view's insertion) plus a lag. The chain and the
+# partitions' trees do not scale alike from the slow to the fast corner, so
+# the chain length is the one that leaves the smaller of the two corners'
+# misalignments. The lag keeps the spine's registers a little behind the
+# partitions' at both corners. Hold into the partitions then needs fewer
+# buffers on their 1,100 input pins each, and the load, search and broadcast
+# paths into them have most of a cycle to spare.
 proc view_insertion {view} {
   set handle [open $view]
   set text [read $handle]
@@ -181,7 +185,7 @@ proc misalignment {spine target} {
   return [expr {max(abs([lindex $spine 0] - [lindex $target 0]), abs([lindex $spine 1] - [lindex $target 1]))}]
 }
 
-proc feed_block_clocks {port views trunk_master pin_master delay_master} {
+proc feed_block_clocks {port views trunk_master pin_master delay_master lag} {
   global cws_block_clocks
   set block [ord::get_db_block]
   set root [[$block findBTerm $port] getNet]
@@ -223,14 +227,14 @@ proc feed_block_clocks {port views trunk_master pin_master delay_master} {
   estimate_parasitics -placement
 
   set pin_arrival [mean_arrivals $pins]
-  set target [list [expr {[lindex $pin_arrival 0] + [lindex $insertion 0]}] \
-                   [expr {[lindex $pin_arrival 1] + [lindex $insertion 1]}]]
+  set target [list [expr {[lindex $pin_arrival 0] + [lindex $insertion 0] + $lag}] \
+                   [expr {[lindex $pin_arrival 1] + [lindex $insertion 1] + $lag}]]
 
   # delay chain ahead of the spine's tree
   set registers [register_clock_pins $port]
   set spine [mean_arrivals $registers]
-  utl::info FLW 990 [format "partition pins %.1f/%.1f ps, their registers %.1f/%.1f ps, spine registers %.1f/%.1f ps (slow/fast)" \
-    {*}$pin_arrival {*}$target {*}$spine]
+  utl::info FLW 990 [format "partition pins %.1f/%.1f ps, their registers %.1f/%.1f ps plus %.1f ps, spine registers %.1f/%.1f ps (slow/fast)" \
+    {*}$pin_arrival [expr {[lindex $target 0] - $lag}] [expr {[lindex $target 1] - $lag}] $lag {*}$spine]
   set stages 0
   while {$stages < 24} {
     set net [$tree_input getNet]

@@ -15,7 +15,7 @@ estimate_parasitics -placement
 balance_clock_gates clk BUFx4f_ASAP7_75t_L 15
 balance_clock_gates pclk BUFx4f_ASAP7_75t_L 15
 feed_block_clocks clk $::env(CWS_PARTITION_VIEWS) \
-  BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L 20
 detailed_placement
 estimate_parasitics -placement
 
