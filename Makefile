@@ -5,6 +5,8 @@ SIGNOFF ?= signoff
 JOBS ?= 12
 LEVELS := cws_partition cws_top
 PARTITION := build/flow/results/asap7/cws_partition/base
+# the routed partition after its closing ECO
+PARTITION_FINAL := build/flow/results/asap7/cws_partition/eco
 TOP := build/flow_top/results/asap7/cws_top/base
 
 .PHONY: all ci test model cases cases-check signoff-function lanes flow-partition flow-top \
@@ -62,7 +64,7 @@ floorplan-check: flow-partition
 SIGNOFF_JOBS ?= 8
 
 signoff-partition:
-	$(MAKE) -C flow partition-final
+	$(MAKE) -C flow partition-eco
 	$(SIGNOFF) run signoff/cws_partition.toml -j $(SIGNOFF_JOBS)
 
 signoff-top: signoff-partition
@@ -75,13 +77,13 @@ CHECKS := \
   "$(PYTHON) scripts/reset_xsim.py" \
   "$(PYTHON) scripts/result_latency.py" \
   "scripts/flat_timing.sh" \
-  "env LEVEL=cws_partition ODB=$(PARTITION)/6_final.odb SPEF=$(PARTITION)/6_final.spef openroad -no_init -exit scripts/clock_tree.tcl" \
+  "env LEVEL=cws_partition ODB=$(PARTITION_FINAL)/6_final.odb SPEF=$(PARTITION_FINAL)/6_final.spef openroad -no_init -exit scripts/clock_tree.tcl" \
   "env LEVEL=cws_top ODB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef openroad -no_init -exit scripts/clock_tree.tcl" \
   "env ODB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef openroad -no_init -exit scripts/broadcast.tcl" \
-  "env PARTITION=$(PARTITION)/6_final.v TOP=$(TOP)/6_final.v tclsh scripts/slvt_share.tcl" \
+  "env PARTITION=$(PARTITION_FINAL)/6_final.v TOP=$(TOP)/6_final.v tclsh scripts/slvt_share.tcl" \
   "$(PYTHON) scripts/ir_maps.py --out build/ir_maps build/signoff/cws_partition build/signoff/cws_top" \
   "$(PYTHON) scripts/sram_power.py build/signoff/cws_partition build/signoff/cws_top" \
-  "env LEVEL=cws_partition STAGE=route ODB=$(PARTITION)/6_final.odb CONFIG=flow/cws_partition/config.mk openroad -no_init -exit scripts/check_floorplan.tcl" \
+  "env LEVEL=cws_partition STAGE=route ODB=$(PARTITION_FINAL)/6_final.odb CONFIG=flow/cws_partition/config.mk openroad -no_init -exit scripts/check_floorplan.tcl" \
   "env LEVEL=cws_top STAGE=route ODB=$(TOP)/6_final.odb CONFIG=flow/cws_top/config.mk openroad -no_init -exit scripts/check_floorplan.tcl"
 
 checks:

@@ -14,6 +14,8 @@ modes=${MODES:-func shift}
 corners=${CORNERS:-slow fast}
 top=build/flow_top/results/asap7/cws_top/base
 partition=build/flow/results/asap7/cws_partition/base
+# the routed partition is the one after its closing ECO
+routed_partition=build/flow/results/asap7/cws_partition/eco
 out=${OUT:-build/timing_scripts/flat/$stage}
 mkdir -p "$out"
 start=$SECONDS
@@ -58,8 +60,8 @@ TCL
   export TOP_SPEF=${TOP_SPEF:-$placed/cws_top.spef} PARTITION_SPEF=${PARTITION_SPEF:-$placed/cws_partition.spef}
   export CLOCKS=${CLOCKS:-ideal}
 else
-  export TOP_NETLIST=${TOP_NETLIST:-$top/6_final.v} PARTITION_NETLIST=${PARTITION_NETLIST:-$partition/6_final.v}
-  export TOP_SPEF=${TOP_SPEF:-$top/6_final.spef} PARTITION_SPEF=${PARTITION_SPEF:-$partition/6_final.spef}
+  export TOP_NETLIST=${TOP_NETLIST:-$top/6_final.v} PARTITION_NETLIST=${PARTITION_NETLIST:-$routed_partition/6_final.v}
+  export TOP_SPEF=${TOP_SPEF:-$top/6_final.spef} PARTITION_SPEF=${PARTITION_SPEF:-$routed_partition/6_final.spef}
   export CLOCKS=${CLOCKS:-propagated}
 fi
 export FUNC_SDC=${FUNC_SDC:-constraints/cws_top.func.sdc} SHIFT_SDC=${SHIFT_SDC:-constraints/cws_top.shift.sdc}

@@ -1,7 +1,8 @@
 include = "signoff/cws_top.limits.toml"
 design = "designs/cws_top.json"
 
-# the partition flow's work tree, whose GDS the top places; -D partition_work=FOLDER for another
+# the partition flow's work tree, whose GDS after the closing ECO the top places;
+# -D partition_work=FOLDER for another
 [vars]
 partition_work = "build/flow"
 
@@ -21,7 +22,7 @@ model = ["rtl/models/fakeram_256x128.sv"]
 # the hardened partition, by its routed abstract, GDS and timing views
 [[macro]]
 name = "cws_partition"
-gds = "$partition_work/results/asap7/cws_partition/base/6_final.gds"
+gds = "$partition_work/results/asap7/cws_partition/eco/6_final.gds"
 lef = "build/flow_top/results/asap7/cws_partition/base/cws_partition.lef"
 lib = { slow = "build/flow_top/results/asap7/cws_partition/base/cws_partition_slow.lib", typical = "build/flow_top/results/asap7/cws_partition/base/cws_partition_typ.lib", fast = "build/flow_top/results/asap7/cws_partition/base/cws_partition_fast.lib" }
 

@@ -137,11 +137,13 @@ proc detach_block_clocks {master pin} {
   utl::info FLW 987 "[llength $cws_block_clocks] $master clock pins taken off the clock net"
 }
 
-# A new buffer of a master between a net and a new net, at a place.
+# A new buffer of a master between a net and a new net, at a place. The net
+# takes a suffix, because a Verilog module cannot hold a cell and a wire of
+# one name.
 proc clock_buffer {master name input x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach pin [$buffer getITerms] {
     if {[$pin isInputSignal]} { $pin connect $input }
@@ -248,7 +250,7 @@ proc feed_block_clocks {port views trunk_master pin_master delay_master lag} {
       $tree_input disconnect
       $tree_input connect $net
       odb::dbInst_destroy [$block findInst $name]
-      odb::dbNet_destroy [$block findNet $name]
+      odb::dbNet_destroy [$block findNet ${name}_out]
       estimate_parasitics -placement
       break
     }

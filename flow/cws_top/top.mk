@@ -56,21 +56,25 @@ $(TOP)/1_synth.ok: $(TOP_RTL) $(TOP_SDC) cws_top/synth.mk cws_top/synth_canonica
 # database is newer.
 PARTITION_STAGE ?= 6_final
 
+# The routed partition is the one after its closing ECO (flow variant eco);
+# the placed one is base's.
+PARTITION_LAYOUT := $(if $(filter 6_final,$(PARTITION_STAGE)),$(PARTITION_ECO),$(PARTITION))
+
 $(TOP_VIEWS)/partition.stamp: FORCE
-	@test -f $(PARTITION)/$(PARTITION_STAGE).odb || \
-	  { echo "no $(PARTITION)/$(PARTITION_STAGE).odb: build the partition first"; exit 1; }
+	@test -f $(PARTITION_LAYOUT)/$(PARTITION_STAGE).odb || \
+	  { echo "no $(PARTITION_LAYOUT)/$(PARTITION_STAGE).odb: build the partition first"; exit 1; }
 	@mkdir -p $(@D)
-	@if [ ! -f $@ ] || [ "$$(cat $@)" != "$(PARTITION_STAGE)" ]; then \
-	  echo $(PARTITION_STAGE) > $@; \
-	elif [ $(PARTITION)/$(PARTITION_STAGE).odb -nt $@ ]; then \
-	  touch -r $(PARTITION)/$(PARTITION_STAGE).odb $@; fi
+	@if [ ! -f $@ ] || [ "$$(cat $@)" != "$(PARTITION_LAYOUT)/$(PARTITION_STAGE)" ]; then \
+	  echo $(PARTITION_LAYOUT)/$(PARTITION_STAGE) > $@; \
+	elif [ $(PARTITION_LAYOUT)/$(PARTITION_STAGE).odb -nt $@ ]; then \
+	  touch -r $(PARTITION_LAYOUT)/$(PARTITION_STAGE).odb $@; fi
 
 $(TOP_VIEWS)/views.ok: $(TOP_VIEWS)/partition.stamp cws_top/partition_views.tcl
 	rm -f $@
 	for corner in slow fast typ; do \
 	  $(call orfs_top,cws_partition) run RUN_SCRIPT=$(CURDIR)/cws_top/partition_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner CWS_VIEW_CORNER=$$corner \
-	    CWS_PARTITION_ODB=$(PARTITION)/$(PARTITION_STAGE).odb || exit 1; \
+	    CWS_PARTITION_ODB=$(PARTITION_LAYOUT)/$(PARTITION_STAGE).odb || exit 1; \
 	done
 	touch $@
 
@@ -100,9 +104,10 @@ $(TOP)/5_route.odb: $(TOP)/4_cts.odb cws_top/grt_pre.tcl
 	$(call orfs_top,cws_top) clean_route
 	$(call orfs_top,cws_top) route
 
+# The partition's GDS is merged into the top's.
 $(TOP)/6_final.odb: $(TOP)/5_route.odb
 	$(call orfs_top,cws_top) clean_finish
-	$(call orfs_top,cws_top) finish
+	$(call orfs_top,cws_top) finish ADDITIONAL_GDS=$(PARTITION_LAYOUT)/6_final.gds
 	$(call top_run,cws_top/images.tcl,6_final_image,CWS_IMAGE_DB=6_final.odb)
 
 # The functional constraints against the placed top, on their own: until the
