@@ -103,5 +103,21 @@ partition-clean:
 	$(call orfs,cws_partition) clean_all
 	rm -f $(PARTITION)/*.ok
 
+# Closing ECO on the routed partition, kept apart from base as the flow variant eco.
+# ORFS's own final report and GDS merge then run on its 6_1_fill.
+PARTITION_ECO := $(WORK_HOME)/results/asap7/cws_partition/eco
+
+.PHONY: partition-eco
+partition-eco: $(PARTITION_ECO)/6_final.gds
+
+$(PARTITION_ECO)/6_1_fill.odb: $(PARTITION)/6_final.odb cws_partition/eco.tcl
+	$(call orfs,cws_partition) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/cws_partition/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco CWS_ECO_BASE=$(PARTITION)
+
+$(PARTITION_ECO)/6_final.gds: $(PARTITION_ECO)/6_1_fill.odb
+	cp $(PARTITION_ECO)/6_1_fill.sdc $(PARTITION_ECO)/6_final.sdc
+	$(call orfs,cws_partition) FLOW_VARIANT=eco do-6_report do-gds
+	$(call image,cws_partition,6_final.odb) FLOW_VARIANT=eco
+
 # the top level, which reads the partition flow's placed database
 include cws_top/top.mk

@@ -2,13 +2,16 @@ include = "signoff/cws_partition.limits.toml"
 design = "designs/cws_partition.json"
 
 # the partition flow's work tree; another can be judged with -D work=FOLDER
+# The layout is the closing ECO's variant; -D variant=base judges the routed
+# flow's own. Both share base's synthesised netlist.
 [vars]
 work = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$work/results/asap7/cws_partition/base/1_2_yosys.v"
-odb = "$work/results/asap7/cws_partition/base/6_final.odb"
-gds = "$work/results/asap7/cws_partition/base/6_final.gds"
+odb = "$work/results/asap7/cws_partition/$variant/6_final.odb"
+gds = "$work/results/asap7/cws_partition/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

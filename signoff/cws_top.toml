@@ -34,6 +34,57 @@ sdc = ["constraints/cws_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/cws_top.shift.sdc"]
 
+# ports that the interface fixes or leaves unused
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "the result beat's bits 63:57 are reserved and read 0 by the interface's result format"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[23]", "apb_prdata[31]"]
+reason = "no register has these bits: the codebook window words hold 7-bit weights at bits 8*j+6:8*j and read 0 elsewhere"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[23]", "apb_pwdata[31]"]
+reason = "no register stores these bits: the codebook window words hold 7-bit weights at bits 8*j+6:8*j"
+
+# crossings between clk and pclk, by the specification's clocks, resets and test
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.commit_req_q", "u_apb_regs.enable_q", "u_apb_regs.size_clear_q", "u_apb_regs.size_error_q", "u_apb_regs.window_req_q", "u_codebook.window_ack_o", "u_sequencer.commit_ack_o", "u_sequencer.stopped_o"]
+reason = "single control bits and four-phase requests and acknowledges, each through a two-stage synchroniser behind cws_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage_q"]
+reason = "APB reset synchroniser: asserts with presetn, releases after two pclk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb_regs.u_core_reset_sync.stage_q", "u_core_reset_sync.stage_q"]
+reason = "core reset synchronisers: asserts with rst_n, releases after two edges of clk, and of pclk for the CORE_RESET flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.gen_rate[*].rate_q"]
+to = ["u_sequencer.gen_set[*].rates_q"]
+reason = "the staged rate set is frozen while the commit request is up and is copied only after the core sees that request through its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.window_data_o", "u_apb_regs.window_row_o"]
+to = ["u_codebook.gen_sram[*].u_sram.u_macro.wd_in", "u_codebook.gen_sram[*].u_sram.u_macro.addr_in", "u_codebook.gen_sram[*].u_sram.u_macro.ce_in"]
+reason = "the window row and data are held while the window request is up and are written only after the core sees that request through its synchroniser"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
