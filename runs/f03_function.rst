@@ -57,7 +57,10 @@ the same for ``cws_partition``, on the frozen RTL:
      - 28 of 30, 19 of 20
 
 The survivors are those already listed in the README as unobservable at the
-top's ports. ``scripts/reset_xsim.py`` passes on the RTL, warm and cold.
+top's ports. ``scripts/reset_xsim.py`` passes on the RTL and on both
+synthesised netlists, warm and cold, and ``scripts/result_latency.py`` over
+the sizes, mixed and workload runs gives 12 to 15 edges from the bank read and
+13 to 16 from the codebook read for partitions 0 to 3, as before.
 
 RTL freeze
 ----------

@@ -121,3 +121,33 @@ blank until a run reaches global and detailed routing.
      -
      - chains stitched, tree aligned to the partitions at SS
      - :doc:`t02_top_route`
+   * - f03
+     - both
+     - bench, coverage, mutants; RTL freeze
+     -
+     -
+     -
+     -
+     -
+     - input register (R-17 to R-19), frozen at ``befe5fc``
+     - :doc:`f03_function`
+   * - p04
+     - ``cws_partition``
+     - ECO on p03, GDS, full sign-off
+     - +20.0
+     - 0
+     - +6.8
+     - 0
+     - 20,452 routing markers (patches lost)
+     - 36,520 cells, 55.1% of the core
+     - :doc:`p04_partition_eco`
+   * - t03
+     - ``cws_top``
+     - GDS, full sign-off
+     - +12.1
+     - 0
+     - -6.7
+     - 0
+     - 0 in the top's routing
+     - 22,312 cells of its own, SLVT 4.5%
+     - :doc:`t03_top_route`

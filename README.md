@@ -12,11 +12,12 @@ three 256x128 SRAMs, the result collector and the APB registers.
 
 ![cws_partition after routing](runs/pictures/cws_partition_route.png)
 
-The design is **not signed off**. Both levels have scan chains stitched by
-placement and designed clock trees. The partition is routed, has a GDS and a
-full sign-off run with three small misses left; the top is through global
-routing on the partition's views, and has no GDS yet. Every open item is listed in `signoff/pending` with its
-figure.
+The design is **not signed off**. Both levels are routed to GDS and have had a
+full sign-off run: the partition after its closing ECO (run p04) and the top on
+it (run t03). The RTL is frozen at commit `befe5fc`. What is still open is
+listed in `signoff/pending` with its figure: at the top a few hold and slew
+misses, the input register's clock leaves, and the VSS drop; in the partition
+five wire segments that the GDS lacks.
 
 ## Targets and results
 
@@ -27,57 +28,65 @@ paths through an SRAM) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 0.892 ns (1.121 GHz) | partition: setup +19.3 ps at SS, met at every corner | p03 |
-| setup and hold, both modes, SS and FF | met with 5% OCV | partition: hold -0.64 ps at SS and -3.06 ps at FF, one endpoint each; top: not signed off yet; after global routing the clock-gate enables fed from `s_axis_tvalid` miss setup by 312 ps (163 endpoints), hold met | p03, t02 |
+| core clock | 0.892 ns (1.121 GHz) | setup met at every corner and mode: partition +20.0 ps, top +12.1 ps at SS | p04, t03 |
+| setup and hold, both modes, SS and FF | met with 5% OCV | partition met (hold from +6.8 ps at FF); top: hold -6.7 ps at SS at one endpoint and -3.8 ps at FF at three, all scan hops; flat timing: chain ends through the east partitions -69.9 ps at SS (scan port budgets counted at both levels) | p04, t03 |
 | throughput | at least 1,777 pixels per 1,000 cycles | 1,777.8 (workload run) | f01 |
-| result latency | at most 16 cycles from the last candidate read | 12 to 15 edges from the bank read and 13 to 16 from the codebook read, partitions 0 to 3 (`scripts/result_latency.py`) | f02 |
-| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 1 or 2 buffers or inverters, 308 to 327 ps from the register's clock pin against 540 ps (`scripts/broadcast.tcl`, top after the clock tree, estimate) | t02 |
-| SLVT share | at most 35% of cells at each level | partition 23.2%, top 18.2% of its own cells (synthesised), 22.7% over the whole | p03 |
-| static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS) at 1.25 times, against its 1.0% share; top not analysed yet | p03 |
-| SRAM power | 4 mW per 64x256 at full rate | 4.005 mW each | p03 |
-| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine | partition skew 49.6 ps, insertion 281.7 ps at SS; top: partitions' registers within 11 ps of the spine at SS but 40 to 57 ps at FF, spine skew 132 ps (estimate after the tree, missed) | p03, t02 |
-| scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | partition: 8 chains of 487 or 488, 3,900 of 3,900 flops, flushed; top: 6 clk chains of 517 or 518 and 2 pclk chains of 379 stitched, not flushed on the final netlist yet | p03, t02 |
-| partition cells | about 26,000 (limit 52,000) | 30,316 after synthesis, 36,465 placed | s01, p03 |
-| top cells | about 14,000 of its own (limit 28,000) | 14,438 after synthesis | t01 |
-| partition outline | about 1.6:1 at 53% | 203.0 x 127.4 um core, 1.57:1, 52.5% at the floorplan, 55.1% routed | p03 |
-| monitor keep-out | 8 x 8 um, no cells, no M1 to M4 routing | no cell and no M1 to M4 shape inside | p03 |
+| result latency | at most 16 cycles from the last candidate read | 12 to 15 edges from the bank read and 13 to 16 from the codebook read, partitions 0 to 3 (`scripts/result_latency.py`, frozen RTL) | f03 |
+| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 1 or 2 buffers or inverters, at most 321.6 ps from the register's clock pin against 540 ps (`scripts/broadcast.tcl`, routed top) | t03 |
+| SLVT share | at most 35% of cells at each level | partition 23.2%, top 4.5% of its own cells, 20.7% over the whole | p04, t03 |
+| static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS); top 1.90% (VDD) and 2.23% (VSS), over the top's 2.0% share for VSS (`scripts/ir_maps.py`, estimate) | p04, t03 |
+| SRAM power | 4 mW per 64x256 and 5 mW per 256x128 at full rate | 4.005 mW each 64x256; codebook SRAMs: see the run record | p04, t03 |
+| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine | partition skew 67.0 ps, insertion 281.9 ps at SS (sign-off); top: spine skew 118.3 ps at SS (missed), 64.9 at FF, insertion 522 ps; partitions within 38.3 ps of the spine at every corner | p04, t03 |
+| scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | 40 chains flushed on both final netlists: partitions 8 of 487 or 488 each, top 6 `clk` chains of 562 or 563 and 2 `pclk` chains of 379, 19,732 scan flops | t03 |
+| partition cells | about 26,000 (limit 52,000) | 30,316 after synthesis, 36,520 placed | s01, p04 |
+| top cells | about 14,000 of its own (limit 28,000) | 14,857 after synthesis, 22,312 placed | t03 |
+| partition outline | about 1.6:1 at 53% | 203.0 x 127.4 um core, 1.57:1, 52.5% at the floorplan, 55.1% routed | p04 |
+| monitor keep-out | 8 x 8 um, no cells, no M1 to M4 routing | no cell and no M1 to M4 shape inside | p04 |
 | top die | from the partition outline, the spine and the channels | 432 x 356 um: two partitions (207.36 um) and a 10 um channel need 424.72 um across, two rows (131.76 um) and a 90 um spine need 353.52 um, and the rest goes to edge channels of 3.6 and 1.2 um (specification, the top) | t01 |
-| channels | at most 12 um | widest 9.94 um, no cells | t01 |
-| coverage | 90% of lines and branches | top 100% of lines, 277 of 280 branches; partition 100% and 48 of 49 | f02 |
-| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20 | f02 |
+| channels | at most 12 um | widest 9.94 um, no cells | t03 |
+| coverage | 90% of lines and branches | top 100% of lines, 282 of 285 branches; partition 100% and 48 of 49 | f03 |
+| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | f03 |
 
 ## What is closed and what is open
 
 Closed in this state of the repository:
 
 - the specification, the interface, the integration notes and the review table
-  (`doc/`), now with the clock trees, the chain layout and R-16;
+  (`doc/`), now with the input register at the west edge of the spine and
+  R-17 to R-19;
 - the Python reference model and the bench data it generates;
-- the RTL of both levels at full size and the testbench written from the
-  specification, with coverage and mutants at both levels;
+- the RTL of both levels at full size, frozen at commit `befe5fc` (run record
+  f03); later RTL or test changes go in as a patch under `eco/` that make
+  applies to a copy, with its own sign-off configuration;
+- the testbench written from the specification, with coverage (in CI since
+  the first landing) and mutants at both levels;
 - constraints for both modes and both levels;
-- the partition to GDS: chains stitched by placement, its own clock
-  structure, routing clean of markers, and a full `signoff run` (run p03);
-- the project's own checks, each seen to fail on a planted fault: scan flush,
-  four-state reset simulation, result latency, flat timing, clock tree,
-  broadcast, SLVT share, IR maps, SRAM power and the floorplan targets.
+- both levels routed to GDS with a full `signoff run` each: the partition
+  after its closing ECO (p04) and the top on it (t03);
+- the project's own checks, each seen to fail on a planted fault, run on
+  both final layouts (results in the table above and in the run records).
 
 Open, each listed in `signoff/pending`:
 
-- the partition's last misses (two hold endpoints under 4 ps, one leaf of
-  clock pins at 73 ps against 60 at TT, one 323 ps slew and a port without
-  its buffer), for an ECO on the routed database;
-- the top's detailed routing, GDS and full sign-off run, and the project
-  checks that need them (scan flush, flat timing, IR maps, SRAM power);
-- the top's clock tree: the spine's registers spread 132 ps against the
-  100 ps target, and the partitions are aligned at SS but 40 to 57 ps off at
-  FF;
-- at the top, the clock-gate enables of the load registers are fed from
-  `s_axis_tvalid` and miss setup by about 200 ps once the gates are clocked
-  ahead of their registers; the planned fix is an input register at the west
-  edge of the spine, an RTL change, so RTL freeze is not declared yet;
-- the top's partition views come from p02's layout, which p03 replaces; the
-  top is built again on p03's views in the next pass.
+- the partition ECO's database lacks the router's patches (written after
+  extraction) and five segment ends in its GDS; the script is corrected but
+  its run has not finished, so the top's `levels` check cannot pass yet;
+- at the top, hold misses of under 7 ps on scan hops, slews on the scan
+  wires across the input register and four scan ports without a buffer;
+- the top's input register leaves three port registers 54 ps from the port
+  registers' mean at SS (44.6 allowed), its clock leaf has 95 ps edges at TT,
+  and the spine's registers spread 118 ps at SS against the 100 ps target;
+  a clock ECO that delays early leaves on the routed database is the next
+  step;
+- the top's VSS drop is 1.79% against its 1.6% share, at the partitions'
+  clock branch buffer in the middle of the spine;
+- flat timing finds chain ends through the east partitions 70 ps short in
+  functional mode, because the partition and the top each give the scan ports
+  the full 0.36 to 0.40 ns budget; the budgets are to be split between the
+  levels;
+- flat timing in shift mode does not time the 40,592 registers behind clock
+  gates, because OpenSTA passes no clock edge through a gate whose test
+  enable is held at 1 (sign-off's own shift timing, through the views, does).
 
 Known weaknesses found by the mutation runs and by reading the design:
 
@@ -154,7 +163,7 @@ shared with flow runs.
 
 `make` targets: `test` (what CI runs), `model`, `cases`, `flow-partition`,
 `flow-top`, `signoff-early`, `floorplan-check`, `lanes`, and `signoff`, which
-builds both levels from the sources to GDS (`make -C flow partition-final
-top-final`), runs `signoff run` on each and then every project check
+builds both levels from the sources to GDS, the partition's closing ECO
+included (`make -C flow partition-eco top-final`), runs `signoff run` on each and then every project check
 (`make checks`); it takes hours and runs outside CI. `make check-tests` runs
 each project check's planted-fault test. Build outputs go to `build/`.
