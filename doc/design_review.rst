@@ -9,8 +9,7 @@ top's first routed timing called for (R-17) changed the architecture, so the
 changed plan was reviewed the same way, which added R-18 and R-19. Each row below is a fault that
 was shown with a failing case, the fix taken into the plan and the
 specification, and the bench run or implementation run that shows it fixed.
-Bench runs are named by their plusarg (``+test=NAME``). Rows whose run does not
-exist yet say which run will cover them.
+Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +77,8 @@ exist yet say which run will cover them.
      - ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` are buffered
        nets with no register. ``func`` holds ``scan_en`` and ``scan_mode`` by
        case analysis.
-     - scan shift simulation through every chain of both final netlists (runs
-       with the stitched netlists, not yet built)
+     - ``scripts/scan_shift.py`` through every chain of both final netlists
+       (runs p04 and t03: 40 chains, 19,732 scan flip-flops)
    * - R-7
      - medium
      - The 32-cycle idle flush closed a partial batch while the search bank was
@@ -109,7 +108,7 @@ exist yet say which run will cover them.
      - Bump columns alternate between VDD and VSS, and further straps of both
        nets run between them.
      - sign-off grid and ir at the top with one source set per bump on its own
-       net, and LVS of the top GDS (first routed top run, not yet run)
+       net, and LVS of the top GDS (run t03: grid and LVS pass)
    * - R-11
      - high
      - One source point per bump at this bump and power density gives an
@@ -118,21 +117,24 @@ exist yet say which run will cover them.
        straps are sized for the drop. The split between the levels moves only
        with both measured drops in hand, keeping the sum at 2.4%.
      - sign-off ir at both levels with footprint sources at the workload's
-       power (first routed runs, not yet run)
+       power (runs p04 and t03: partition 0.34%; top 1.52% VDD and 1.79% VSS
+       against 1.6%, the VSS miss still open)
    * - R-12
      - medium
      - Adding the full 4 mW and 5 mW to each SRAM double-counts the 3.15 mW
        that its Liberty view already charges.
      - Sign-off adds 0.86 mW and 1.86 mW; the SRAM clocks are never gated.
      - sign-off power at both levels, with the instance power table showing
-       4.0 and 5.0 mW per SRAM (first routed runs, not yet run)
+       4.0 and 5.0 mW per SRAM (runs p04 and t03, ``scripts/sram_power.py``:
+       4.005 and 5.005 mW)
    * - R-13
      - medium
      - Rotated codebook SRAMs leave their 24 nm M4 pins without a legal M4
        wire or via enclosure inside the M4 obstruction.
      - The codebook SRAMs stand upright and the spine grows to about 90 um.
-     - detailed routing of the top clean of pin-access errors (first routed top
-       run, not yet run); the floorplan check holds their orientation
+     - detailed routing of the top clean of pin-access errors (run t03: no
+       marker left, and sign-off's routing check passes); the floorplan check
+       holds their orientation
    * - R-14
      - high
      - While only the core was in reset, the stopped flag seen on the APB side

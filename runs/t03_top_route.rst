@@ -120,9 +120,11 @@ drc took most). ``SIGNOFF FAIL``. Fourteen checks failed only on rows of
 
 Sign-off's figures: 22,312 placed cells of the top's own and 14,857 after
 synthesis, 76% utilisation with the partitions and SRAMs, 337,665 um of wire,
-0 router markers, 20.3 mW at TT over the sustained run's steady state (15.1 mW
-in the partitions and SRAMs as their views give it), clock insertion 522 ps
-and skew 118 ps at SS. The drop and power rest on the typical-only SRAM views
+0 router markers, clock insertion 522 ps and skew 118 ps at SS. The full run's
+power, 20.3 mW at TT over the sustained run's steady state, counted the
+partitions by their views alone, because p04 had not finished when it ran;
+the ``--only power`` run made afterwards counts each copy with p04's own
+power and gives 231.2 mW for the whole design. The drop and power rest on the typical-only SRAM views
 and on the partition's views, and are estimates.
 
 Project checks
@@ -157,7 +159,10 @@ Project checks
      - PASS at 1.25 times peak load: 1.90% (VDD) and 2.23% (VSS) against 3%;
        the VSS share of the top is over its 2.0% at 1.25 times
    * - ``sram_power.py``
-     - see below
+     - PASS: each codebook SRAM 5.005 mW and each bank SRAM 4.005 mW. The
+       full run's power check had failed only on a stale pending row, which
+       the script does not accept, so it read a ``--only power`` run of the
+       same layout made after the partition's run p04 had finished
    * - ``check_floorplan.tcl`` at route
      - PASS: channels, keep-outs, macro orientation, pin sides, routing
        layers and all 40 chains

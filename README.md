@@ -17,7 +17,8 @@ full sign-off run: the partition after its closing ECO (run p04) and the top on
 it (run t03). The RTL is frozen at commit `befe5fc`. What is still open is
 listed in `signoff/pending` with its figure: at the top a few hold and slew
 misses, the input register's clock leaves, and the VSS drop; in the partition
-five wire segments that the GDS lacks.
+the router's patches that its closing ECO lost (about 20,000 routing markers)
+and five wire segments that its GDS lacks.
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ paths through an SRAM) are estimates.
 | codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 1 or 2 buffers or inverters, at most 321.6 ps from the register's clock pin against 540 ps (`scripts/broadcast.tcl`, routed top) | t03 |
 | SLVT share | at most 35% of cells at each level | partition 23.2%, top 4.5% of its own cells, 20.7% over the whole | p04, t03 |
 | static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS); top 1.90% (VDD) and 2.23% (VSS), over the top's 2.0% share for VSS (`scripts/ir_maps.py`, estimate) | p04, t03 |
-| SRAM power | 4 mW per 64x256 and 5 mW per 256x128 at full rate | 4.005 mW each 64x256; codebook SRAMs: see the run record | p04, t03 |
+| SRAM power | 4 mW per 64x256 and 5 mW per 256x128 at full rate | 4.005 mW each 64x256, 5.005 mW each 256x128 (`scripts/sram_power.py`) | p04, t03 |
 | clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine | partition skew 67.0 ps, insertion 281.9 ps at SS (sign-off); top: spine skew 118.3 ps at SS (missed), 64.9 at FF, insertion 522 ps; partitions within 38.3 ps of the spine at every corner | p04, t03 |
 | scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | 40 chains flushed on both final netlists: partitions 8 of 487 or 488 each, top 6 `clk` chains of 562 or 563 and 2 `pclk` chains of 379, 19,732 scan flops | t03 |
 | partition cells | about 26,000 (limit 52,000) | 30,316 after synthesis, 36,520 placed | s01, p04 |
