@@ -12,7 +12,7 @@ TOP := build/flow_top/results/asap7/cws_top/base
 TOP_FINAL := build/flow_top/results/asap7/cws_top/eco
 
 .PHONY: all ci test test-function test-lanes test-flow model cases cases-check signoff-function lanes flow-partition flow-top \
-        signoff-early floorplan-check signoff checks check-tests clean
+        signoff-early floorplan-check signoff release views checks check-tests clean
 
 all: test
 
@@ -71,6 +71,8 @@ floorplan-check: flow-partition
 # databases, so the order is kept here. Each flow step runs its make one job
 # at a time, since ORFS's makefile is not safe to run in parallel.
 SIGNOFF_JOBS ?= 8
+# each level's sign-off run writes its figures to runs/signoff.csv
+SIGNOFF_RECORD ?= --record
 STEPS := build/steps
 
 $(STEPS)/partition-place:
@@ -114,10 +116,10 @@ signoff-steps-clear:
 	rm -rf $(STEPS)
 
 signoff-partition: $(STEPS)/partition-eco
-	$(SIGNOFF) run signoff/cws_partition.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cws_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff-top: $(STEPS)/top-eco
-	$(SIGNOFF) run signoff/cws_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cws_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # the project's checks of the layouts run beside the top's sign-off run
 signoff-checks: $(STEPS)/partition-eco $(STEPS)/top-eco
@@ -226,6 +228,18 @@ signoff:
 	$(MAKE) signoff-steps-clear; \
 	$(MAKE) signoff-levels || failed=1; \
 	$(MAKE) checks-signoff || failed=1; \
+	test $$failed -eq 0
+
+# A release from a clean checkout: the sign-off run, the hand-off views, then
+# the release bars at both levels, where nothing may be open. The release runs
+# write into folders of their own, so the sign-off runs stay for the checks.
+release:
+	@failed=0; \
+	$(MAKE) signoff || failed=1; \
+	$(MAKE) views || failed=1; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out build/release/$$level || failed=1; \
+	done; \
 	test $$failed -eq 0
 
 # What CI runs on every landing, in three groups side by side: the model and
