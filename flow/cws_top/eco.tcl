@@ -63,6 +63,50 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set before [eco_masters]
 
+# Clock trims
+# The reset synchronisers sit 60 um west of the buffer of the spine's latest
+# leaf, and were the last port registers (75.6 ps after the mean at SS in
+# t09). They get a buffer of their own, fed ahead of that leaf's delay stages.
+# u_sequencer/cand[1] lies 56 um from its leaf buffer (79 ps of clock slew at
+# TT) and moves to the leaf beside it.
+set block [ord::get_db_block]
+proc db_inst {name} { return [sta::sta_to_db_inst [get_cells $name]] }
+proc db_net {pin} { return [[sta::sta_to_db_pin [get_pins $pin]] getNet] }
+
+set reset_flops [lmap name {u_core_reset_sync/stage_q[0]$_DFF_PN0_ u_core_reset_sync/stage_q[1]$_DFF_PN0_
+    u_spine_reset_sync/stage_q[1]$_DFF_PN0_} { db_inst $name }]
+set reset_leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_reset_sync_leaf]
+set reset_net [odb::dbNet_create $block clk_reset_sync_leaf_net]
+$reset_net setSigType CLOCK
+$reset_leaf setLocation [ord::microns_to_dbu 92.0] [ord::microns_to_dbu 189.0]
+$reset_leaf setPlacementStatus PLACED
+[$reset_leaf findITerm A] connect [db_net clkbuf_1_0_0_clk_regs_repeater_1_out_leaf_delay_0/Y]
+[$reset_leaf findITerm Y] connect $reset_net
+set trimmed $reset_flops
+set old_clock_nets {}
+foreach flop $reset_flops {
+  set clock [$flop findITerm CLK]
+  lappend old_clock_nets [$clock getNet]
+  $clock disconnect
+  $clock connect $reset_net
+}
+
+set cand [db_inst {u_sequencer/cand[1]$_SDFFE_PN0P_}]
+set clock [$cand findITerm CLK]
+lappend old_clock_nets [$clock getNet]
+$clock disconnect
+$clock connect [db_net clkbuf_leaf_4_clk_regs/Y]
+lappend trimmed $cand
+foreach net [lsort -unique $old_clock_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach name {u_core_reset_sync/stage_q[1]$_DFF_PN0_/CLK u_sequencer/cand[1]$_SDFFE_PN0P_/CLK} {
+  utl::info FLW 965 [format "%s: arrival %.1f ps at slow after the clock trims" $name \
+    [get_property [get_pins $name] arrival_max_rise]]
+}
+
 # slew, the partition pins' limit included, setup and hold on the extracted parasitics
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $setup_margin
@@ -87,7 +131,10 @@ for {set round 0} {$round < 4} {incr round} {
   utl::info FLW 963 "hold round $round: $added endpoints given a buffer"
   if {!$added} break
 }
-eco_place_and_route [eco_changed_since $before] 6_eco
+# The hold buffers load some nets that the first pass had repaired.
+repair_design -slew_margin 5
+
+eco_place_and_route [concat [eco_changed_since $before] $trimmed] 6_eco
 
 # Fill, supplies and the variant's 6_1_fill
 filler_placement $::env(FILL_CELLS)
