@@ -298,6 +298,10 @@ puts "\n==== worst path of each group, setup"
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout input_pin} -digits 1
 puts "\n==== worst path of each group, hold"
 report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout input_pin} -digits 1
+puts "\n==== ten worst endpoints, setup"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+puts "\n==== ten worst endpoints, hold"
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 sta::redirect_file_end
 
 # paths across each partition's boundary, into and out of it
