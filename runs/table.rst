@@ -211,3 +211,43 @@ blank until a run reaches global and detailed routing.
      - 0
      - 23,414 cells, cell area 3,287 um2, 232 mW with the partitions
      - :doc:`t07_top_eco`
+   * - p06
+     - ``cws_partition``
+     - ``make signoff`` from an empty build folder; closing ECO and full sign-off: ``SIGNOFF PASS``, figures equal to p05's
+     - +20.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 36,520 cells, 55.1% of the core, 52.7 mW
+     - :doc:`t09_signoff`
+   * - t09
+     - ``cws_top``
+     - same run: new grid and clock feed, routed clean, closing ECO routed clean; full sign-off: ``SIGNOFF FAIL`` (stale rows), open clocks and electrical; drop 1.38%
+     - +1.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 24,022 cells, cell area 3,326 um2, 232 mW with the partitions
+     - :doc:`t09_signoff`
+   * - t10
+     - ``cws_top``
+     - closing ECO again with clock trims and a second slew repair; full sign-off: ``SIGNOFF FAIL`` on electrical only (5 pins up to 332 ps); spine skew 127.2 ps
+     - +0.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 24,044 cells, cell area 3,327 um2, 232 mW with the partitions
+     - :doc:`t09_signoff`
+   * - t11
+     - ``cws_top``
+     - slew ECO on t10 (2 drivers sized up); detailed route stuck at 100 spacing markers, stopped
+     -
+     -
+     -
+     -
+     - 100 (router)
+     -
+     - :doc:`t09_signoff`
