@@ -509,6 +509,11 @@ linear in the current, so that is 2.4% at peak load, shared as 1.6% in the top
      - VDD 1.24% (8.7 mV), VSS 1.71% (12.0 mV)
      - VDD 1.55%, VSS 2.14%
      - grid analysis on t07's placement, not a sign-off figure
+   * - top on t08's grid, routed
+     - 1.6%
+     - 1.38% (9.68 mV) on the worse net
+     - VDD 1.07%, VSS 1.73% (top alone)
+     - t10, sign-off and ``scripts/ir_maps.py``
    * - partition
      - 0.8%
      - 0.34% (2.36 mV) on the worse net
@@ -560,23 +565,23 @@ from one side only, and there VSS is 0.11% over the share. The clock step
 now moves every clock buffer at least 3 um off the row ends beside the SRAMs
 (``clear_row_ends`` in ``flow/cws_top/clock_feed.tcl``), which t07's
 placement does not have. All of these figures are estimates on t07's
-placement. Run t08 is being built on this grid, and its sign-off figures
-decide whether the top meets its budget. They will replace the estimates
-above.
+placement. The first sign-off runs on this grid (t09 and t10) read 1.38%
+(9.68 mV) at peak load, within the top's 1.6% share, in line with the
+estimate.
 
 IR maps
 ~~~~~~~
 
 The maps show each level's static drop at 1.25 times peak load, from the
-sign-off runs of p05 (partition) and t07 (top, before its closing ECO). The
-top's maps are of run t07 on the old grid, not the one described above, and
-will be replaced by the next run's. At the top, each partition's own worst
-drop is added to the top's drop at the partition's terminal. That is an
-estimate: a flat analysis would solve both grids together, so that the
-partition's current spreads over its M6 pins as its cells draw it, and would
-give a lower peak at the partitions' middles and a higher one wherever the
-partition's own hot spot lies under a weak part of the top's grid. The SRAM
-views are typical-only, so all figures are estimates.
+sign-off runs of p06 (partition) and t10 (top, on the grid described above).
+At the top, each partition's own worst drop is added to the top's drop at the
+partition's terminal. That is an estimate: a flat analysis would solve both
+grids together, so that the partition's current spreads over its M6 pins as
+its cells draw it, and would give a lower peak at the partitions' middles and
+a higher one wherever the partition's own hot spot lies under a weak part of
+the top's grid. The SRAM views are typical-only, so all figures are
+estimates. At peak load, sign-off reads 1.38% (9.68 mV) on the top's grid
+against its 1.6% share (t10).
 
 .. list-table::
    :header-rows: 1
@@ -588,25 +593,25 @@ views are typical-only, so all figures are estimates.
    * - partition VDD
      - ``clkbuf_2_3_0_stage_clk[2]``
      - 2.68 mV (0.38%)
-     - p05
+     - p06
    * - partition VSS
      - ``clkbuf_2_3_0_stage_clk[2]``
      - 2.96 mV (0.42%)
-     - p05
+     - p06
    * - top VDD
-     - ``u_partition3``
-     - 24.80 mV (3.54%), 27.48 mV (3.93%) with the partition's own
-     - t07
+     - ``clkbuf_1_0_0_clk_repeater_7_repeater_18``; ``u_partition3`` with the partition's own
+     - 7.50 mV (1.07%), 9.43 mV (1.35%) with the partition's own
+     - t10
    * - top VSS
      - ``u_partition2``
-     - 34.52 mV (4.93%), 37.48 mV (5.35%) with the partition's own
-     - t07
+     - 12.10 mV (1.73%), 15.06 mV (2.15%) with the partition's own
+     - t10
 
-.. image:: ../runs/pictures/ir_cws_top_VSS_t07.png
-   :alt: VSS drop of cws_top at 1.25 times peak load, run t07
+.. image:: ../runs/pictures/ir_cws_top_VSS_t10.png
+   :alt: VSS drop of cws_top at 1.25 times peak load, run t10
 
-.. image:: ../runs/pictures/ir_cws_top_VDD_t07.png
-   :alt: VDD drop of cws_top at 1.25 times peak load, run t07
+.. image:: ../runs/pictures/ir_cws_top_VDD_t10.png
+   :alt: VDD drop of cws_top at 1.25 times peak load, run t10
 
 Port budgets
 ------------

@@ -12,51 +12,45 @@ three 256x128 SRAMs, the result collector and the APB registers.
 
 ![cws_partition after routing](runs/pictures/cws_partition_route.png)
 
-The design is **not signed off**. `cws_partition` is: rebuilt from the
-sources with its closing ECO, its full `signoff run` gives `SIGNOFF PASS`
-(run p05, repeated to the picosecond in t07). The top was routed clean in
-run t07 with repeated clock wires and a split partition clock feed, and its
-full sign-off run passes drc, lvs, routing, equivalence, crossings and the
-bench on the final netlist, but misses setup by 32.1 ps and hold by 3.1 ps
-before its closing ECO, and slew, port-register skew, clock-pin slew and the
-drop are over their limits. The drop is the largest gap: with each
-partition's measured power counted for the first time, the top's grid gives
-3.95% (VSS) at the partitions against its 1.6% share. The closing ECO,
-which repairs the timing and slew misses in its own session, stopped in its
-detailed route (DRT-1231) and has not yet produced a layout. Each miss is
-listed in `signoff/pending` with its figure and cause. The RTL is frozen at
-commit `befe5fc`.
-
-The top's committed grid and clock-tree scripts are newer than t07's figures
-below. Run t08 (`runs/t08_top_grid.rst`) rebuilt the top with them: M9
-straps in groups under each bump, M8 three VSS straps to one VDD, dense M7,
-and the partition clock feed split by side. Its grid analysis at placement
-gave 1.38% (VSS) and 0.77% (VDD) at the partitions, and global route had no
-overflow, but the run stopped in detailed route when its machine was
-replaced. Those scripts are proven through global route only; no sign-off
-run has read them yet.
+The design is **not signed off**. `cws_partition` is: rebuilt from an empty
+build folder by `make signoff` (run t09), its full `signoff run` gives
+`SIGNOFF PASS` (run p06, which repeats p05 to the picosecond). The top was
+rebuilt in the same run with its new grid and clock feed, routed clean and
+closed by its ECO. Its sign-off run after the ECO's clock trims (run t10)
+passes timing in both modes at every corner (setup +0.6 ps, hold +5.8 ps at
+FF), the drop (1.38% on VSS against the top's 1.6% share), clocks, drc, lvs
+and levels, and fails on one check only: at SS four pins of one codebook
+broadcast net see up to 332 ps of slew against 320, and the output port
+`apb_prdata[12]` 320.6 ps. Among the project's checks, the spine's
+clock skew (127.2 ps against 100), flat timing across the levels and the
+broadcast budget are still over. Each miss is listed in `signoff/pending`
+with its figure and cause, and `runs/t09_signoff.rst` gives the runs. The RTL
+is frozen at commit `befe5fc`.
 
 ## Targets and results
 
-Figures name the run that gave them (`runs/table.rst`). Timing is sign-off's,
+Figures name the run that gave them (`runs/table.rst`); p06 and t09 are one
+`make signoff` from an empty build folder at commit `e641a42`, and t10 is the
+top's closing ECO of commit `e8e9e72` run again on t09's routed top, with its
+sign-off run and every project check. Timing is sign-off's,
 with extracted parasitics, 5% OCV, 10% on the SRAMs and 27 ps of setup
 uncertainty. Figures that rest on the typical-only SRAM views (power, IR drop,
 paths through an SRAM) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 0.892 ns (1.121 GHz) | partition met, +19.96 ps at SS; top -32.1 ps at SS on the distributor's load nets (2 endpoints), before its closing ECO | p05, t07 |
-| setup and hold, both modes, SS and FF | met with 5% OCV | partition met: setup +19.96 ps, hold +11.8 ps at SS and +6.8 ps at FF; top before its closing ECO: hold -3.1 ps at FF on two scan hops; flat timing across the levels: setup -32.1 ps, hold -3.1 ps at FF and -4.8 ps at SS in shift mode | p05, t07 |
+| core clock | 0.892 ns (1.121 GHz) | partition met, +19.96 ps at SS; top met, +0.6 ps at SS | p06, t10 |
+| setup and hold, both modes, SS and FF | met with 5% OCV | partition met: setup +19.96 ps, hold +11.8 ps at SS and +6.8 ps at FF; top met in both modes: setup +0.6 ps at SS, hold +28.5 ps at SS and +5.8 ps at FF; flat timing across the levels: setup -40.2 ps at SS on one clock-gate enable (`m_axis_tready` to `u_collector/u_gate_out`), +0.6 ps on the next endpoint, hold +5.8 ps at FF | p06, t10 |
 | throughput | at least 1,777 pixels per 1,000 cycles | 1,777.8 (workload run) | f01 |
 | result latency | at most 16 cycles from the last candidate read | 12 to 15 edges from the bank read and 13 to 16 from the codebook read, partitions 0 to 3 (`scripts/result_latency.py`, frozen RTL) | f03 |
-| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 2 to 7 buffers or inverters, at most 504.9 ps from the register's clock pin against 540 ps (`scripts/broadcast.tcl`, routed top) | t07 |
-| SLVT share | at most 35% of cells at each level | partition 23.2%, top 5.0% of its own cells, 20.6% over the whole (`scripts/slvt_share.tcl`) | p05, t07 |
-| static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS) at 1.25 times; top at peak load 2.83% (VDD) and 3.95% (VSS) at the partitions' terminals against its 1.6% share, so up to 5.35% (VSS) at 1.25 times with the partition's own drop added (`scripts/ir_maps.py`; estimates: typical-only SRAM views) | p05, t07 |
-| SRAM power | 4 mW per 64x256 and 5 mW per 256x128 at full rate | 4.005 mW each 64x256, 5.005 mW each 256x128 (`scripts/sram_power.py`) | p05, t07 |
-| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine | partition 67.0 ps at SS, port registers within 42.0 ps (sign-off, 44.6 allowed); top: spine skew 136.7 ps at SS, insertion 543.7 ps; partitions -45.4 ps (east, SS) to +55.1 ps (west, FF) from the spine against 50; top port registers 66.5 ps against 44.6 (sign-off) | p05, t07 |
-| scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | 40 chains flushed on both final netlists: partitions 8 of 487 or 488 each, top 6 `clk` chains of 562 or 563 and 2 `pclk` chains of 379, 19,732 scan flops | t07 |
+| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 2 to 6 buffers or inverters with even inversion; at most 546.0 ps from the register's clock pin to `u_partition1/wedge_mask[80]` against 540 ps, every other bit within 492.1 ps (`scripts/broadcast.tcl`, routed top) | t10 |
+| SLVT share | at most 35% of cells at each level | partition 23.2%, top 4.9% of its own cells, 20.6% over the whole (`scripts/slvt_share.tcl`) | p06, t10 |
+| static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS); top alone 1.07% (VDD) and 1.73% (VSS), and with each partition's own drop added 1.35% (VDD) and 2.15% (VSS) at `u_partition2`; sign-off reads 1.38% at peak load against the top's 1.6% share (`scripts/ir_maps.py`; estimates: typical-only SRAM views) | p06, t10 |
+| SRAM power | 4 mW per 64x256 and 5 mW per 256x128 at full rate | 4.005 mW each 64x256, 5.005 mW each 256x128 (`scripts/sram_power.py`) | p06, t10 |
+| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine | partition 67.0 ps at SS, port registers within 42.0 ps (sign-off, 44.6 allowed); top: spine skew 127.2 ps at SS (489.3 to 616.4 ps), insertion 515.6 ps (mean); partitions +24.6 to +40.4 ps from the spine's mean by the middle of their register range; top port registers within 41.3 ps (sign-off) | p06, t10 |
+| scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | 40 chains flushed on both final netlists: partitions 8 of 487 or 488 each, top 6 `clk` chains of 562 or 563 and 2 `pclk` chains of 379, 19,732 scan flops | t10 |
 | partition cells | about 26,000 (limit 52,000) | 30,316 after synthesis, 36,520 placed | s01, p04 |
-| top cells | about 14,000 of its own (limit 28,000) | 14,857 after synthesis, 23,414 routed | t07 |
+| top cells | about 14,000 of its own (limit 28,000) | 14,857 after synthesis, 24,044 routed | t10 |
 | partition outline | about 1.6:1 at 53%; die at most 27,600 um2 (goal frozen with the RTL) | 203.0 x 127.4 um core, 1.57:1, 52.5% at the floorplan, 55.1% routed; die 207.36 x 131.76 um, 27,322 um2 | p04, p05 |
 | monitor keep-out | 8 x 8 um, no cells, no M1 to M4 routing | no cell and no M1 to M4 shape inside | p04 |
 | top die | from the partition outline, the spine and the channels | 432 x 356 um: two partitions (207.36 um) and a 10 um channel need 424.72 um across, two rows (131.76 um) and a 90 um spine need 353.52 um, and the rest goes to edge channels of 3.6 and 1.2 um (specification, the top) | t01 |
@@ -81,39 +75,40 @@ Closed in this state of the repository:
   shared between the levels (specification, port budgets across the levels);
 - `cws_partition` signed off: rebuilt from the sources, its routing repeats
   p03's exactly at the pinned thread count, and its closing ECO keeps the
-  router's patches and every wire in the GDS (run p05, `SIGNOFF PASS`);
-- `cws_top` routed clean of markers on p05's partition, with drc, lvs,
-  routing, equivalence, crossings, the bench on the final netlist and the
-  codebook broadcast passing, and levels failing only on a stale pending row
-  (run t07);
-- the project's own checks, each seen to fail on a planted fault (the IR map
-  script's test now stops earlier, on the real runs, which fail); flat timing
-  times every register in shift mode; `make views` builds the hand-off views,
-  and the top's timing through the partition's views now agrees with flat
-  timing within the check's bounds (outputs within 2.2 ps, run t07).
+  router's patches and every wire in the GDS (run p05, `SIGNOFF PASS`,
+  repeated from an empty build folder in p06);
+- `make signoff` from an empty build folder, both levels to GDS with their
+  closing ECOs and sign-off runs (run t09, 2 h 57 min);
+- `cws_top` routed clean on the new grid, its closing ECO routed clean, and
+  its sign-off run passing timing in both modes at every corner, the drop
+  (1.38% on VSS against the 1.6% share, was 3.95%), clocks (port registers
+  within 41.3 ps, clock pins within 52.7 ps at TT), drc, lvs, routing,
+  equivalence, crossings, levels and the bench on the final netlist (t10);
+- the project's own checks, each seen to fail on a planted fault; flat timing
+  times every register in shift mode and now lists the ten worst setup and
+  hold endpoints of each mode and corner; `make views` builds the hand-off
+  views (run on t10's databases).
 
 Open, each listed in `signoff/pending`:
 
-- the top's drop: with each partition's measured power counted (232 mW in
-  all), the top's grid gives 3.95% (VSS) and 2.83% (VDD) at the partitions'
-  terminals against its 1.6% share, and the IR map script, which until t07
-  left the partitions out of the top's loads, gives up to 5.35% at 1.25
-  times peak load with the partition's own drop; the top's M7 to M9 over the
-  partitions has to be sized for that current;
-- the top's closing ECO (`make -C flow top-eco`, part of `make signoff`)
-  repairs setup, hold and slew in its session, but its detailed route stopped
-  twice on a register's scan input without an access point (DRT-1231); the
-  stage now routes that instance again after such a stop, which has not been
-  run, so `make signoff` does not yet reach the top's sign-off;
-- before that ECO the top misses setup by 32.1 ps and slew on 62 pins on the
-  distributor's load nets across the spine, which met at global route, and
-  hold by 3.1 ps at FF on two scan hops; flat timing shows the same;
-- clocks: the spine's registers spread 136.7 ps at SS against 100, the west
-  partitions sit up to 55.1 ps from the spine at FF against 50, the reset
-  synchroniser's register is 66.5 ps from the port registers' mean against
-  44.6, and four clock pins see edges over 60 ps at TT;
-- no `make signoff` has yet run from an empty build folder; at the measured
-  stage times it takes about five and a half hours.
+- slew at the top: four pins of the broadcast net `wedge_mask[80]` (driven
+  by `u_codebook/_450_`, an INVx1) see up to 332.3 ps at SS and the port
+  `apb_prdata[12]` 320.6 ps, against 320. The closing ECO's repairs time
+  changed nets by estimate, and these go over only on their routed wires. A
+  second ECO stage that sized the two drivers up found them, but its
+  detailed route stuck at 100 spacing markers (t11);
+- the spine's clock skew by the project's check: 127.2 ps at SS against 100
+  (t10). The reset synchronisers' new leaf, which brought the port
+  registers within budget, loads a shared branch and made the leaves behind
+  it 25 ps later (t09 had 101.8 ps);
+- flat timing across the levels: setup -40.2 ps at SS on one endpoint, from
+  `m_axis_tready` to the clock gate of the collector's output stage (t10).
+  The top's own sign-off meets it, but flat timing counts the port budgets
+  from a clock pin nearest the mean of all registers, the partitions'
+  included, which arrive later on average than the spine's;
+- the codebook broadcast to `u_partition1` takes 546.0 ps on
+  `wedge_mask[80]` against 540, on the same slow net as the slew miss;
+- release 1.0 has not been made: it needs both levels to pass.
 
 Known weaknesses found by the mutation runs and by reading the design:
 
@@ -177,9 +172,9 @@ macro and supply checks, `signoff run --early` on the placed partition and on
 the top's synthesised netlist, and the floorplan and scan targets of the
 placed partition (`scripts/check_floorplan.tcl`, with its own planted-fault
 test). From a clean clone with an empty build folder and an empty HOME, the
-whole run took 22 minutes on this machine otherwise idle (the flow group
-1,341 s, the function group 494 s and the lane builds 118 s), and 27 minutes
-beside a 12-thread routing run.
+whole run took 22 minutes on an earlier machine otherwise idle (the flow group
+1,341 s, the function group 494 s and the lane builds 118 s), and CI's run on
+the last landing took 1,107 s, within the 20 minutes aimed at.
 The flow group is most of it: the partition's placement and the top's
 partition views, whose three corners now run side by side and each measure
 every check arc and every output again (5.3 minutes for all three on the
@@ -201,7 +196,7 @@ placed partition).
 | `runs/` | the table of runs, run records and layout pictures |
 
 `make` targets: `test` (what CI runs), `model`, `cases`, `flow-partition`,
-`flow-top`, `signoff-early`, `floorplan-check`, `lanes`, `views` (the
+`flow-top`, `signoff-early`, `floorplan-check`, `lanes`, `release`, `views` (the
 hand-off views of both levels from their final databases, into
 `build/views`), `checks` (every project check on the final databases and
 sign-off runs), and `signoff`, which builds both levels from the sources to
@@ -209,5 +204,9 @@ GDS, each level's closing ECO included, runs `signoff run` on each and the
 project's checks. The levels overlap: the top is placed while the partition
 is routed, routed while the partition has its closing ECO and its sign-off
 run, and the checks of the layouts run beside the top's sign-off run. It
-takes hours and runs outside CI. `make check-tests` runs each project
-check's planted-fault test. Build outputs go to `build/`.
+took 2 h 57 min from an empty build folder on a 15-core machine (run t09)
+and runs outside CI. Each level's sign-off run writes its figures to
+`runs/signoff.csv` (`--record`). `make release` runs `make signoff`, then
+`make views`, then `signoff run --release` at both levels into
+`build/release/`. `make check-tests` runs each project check's
+planted-fault test. Build outputs go to `build/`.
