@@ -141,6 +141,10 @@ Known weaknesses found by the mutation runs and by reading the design:
   voltage table gives each partition one terminal, in its middle, and how
   the analysis spreads a partition's current over its supply pins has not
   been read;
+- the project's clock check judges each partition by the middle of the
+  register range that its timing view gives, not by the mean, so it does
+  not show that the partitions' registers arrive later on average than the
+  spine's, which flat timing's port reference does show (t10);
 - the partition's timing views carry a late and an early clock-to-output arc
   in two modes of one mode definition, which OpenSTA times both; no other
   Liberty reader has been tried.
