@@ -178,7 +178,9 @@ placed partition (`scripts/check_floorplan.tcl`, with its own planted-fault
 test). From a clean clone with an empty build folder and an empty HOME, the
 whole run took 22 minutes on an earlier machine otherwise idle (the flow group
 1,341 s, the function group 494 s and the lane builds 118 s), and CI's run on
-the last landing took 1,107 s, within the 20 minutes aimed at.
+the last landing took 1,107 s, within the 20 minutes aimed at. On the
+machine of runs t09 and t10 a clean clone took 13 minutes (the flow group
+792 s, the function group 355 s and the lane builds 87 s).
 The flow group is most of it: the partition's placement and the top's
 partition views, whose three corners now run side by side and each measure
 every check arc and every output again (5.3 minutes for all three on the
