@@ -331,3 +331,23 @@ blank until a run reaches global and detailed routing.
      - 0 (router)
      - 3,295.9 um2 of cells
      - :doc:`t16_release`
+   * - p09
+     - ``cws_partition``
+     - ``make release`` of ``c0fa83a`` from an empty build folder; sign-off PASS, identical to p08
+     - +19.96
+     - 0
+     - +6.82
+     -
+     - 0
+     - 55.1% routed, SLVT 23.2%
+     - :doc:`t18_signoff`
+   * - t18
+     - ``cws_top``
+     - same run: closing ECO identical to t17's; sign-off stopped before drc, levels and record ended (clocks, slack, lvs, ir, routing passed); 11 project checks of the layouts pass
+     - +9.3
+     - 0
+     - +7.9
+     -
+     - 0 (router)
+     - 23,454 placed
+     - :doc:`t18_signoff`

@@ -30,15 +30,18 @@ Release 1.0 is the commit whose README this is. It records one
   the same verdict (`SIGNOFF FAIL cws_top: 29 passed; failed: clocks`).
 - The project's checks: all 13 pass, flat timing across the levels included.
 
-The design is therefore **not signed off**. The miss is listed in
-`signoff/pending` with its figure and cause. Commit `71e940b` changes
-the top's closing ECO so that the synchronisers hang on the spine's leaf
-nearest them. Run t17 applied that ECO to t16's routed top (by hand, not from
-an empty build folder): `SIGNOFF PASS cws_top: 30 passed`, the synchronisers
-+34.4 ps from the mean, setup +9.3 ps at SS, hold +7.9 ps at FF, and flat
-timing, spine skew (82.9 ps) and broadcast (474.0 ps) passing. A `make release` of this commit from
-an empty build folder has not been run. The RTL is frozen at commit
-`befe5fc`.
+The design is therefore **not signed off** at release 1.0. Commit `71e940b`
+changes the top's closing ECO so that the synchronisers hang on the spine's
+leaf nearest them. Run t17 applied it to t16's routed top by hand:
+`SIGNOFF PASS cws_top: 30 passed`, the synchronisers +34.4 ps from the mean.
+
+Commit `c0fa83a` emptied `signoff/pending`, and `make release` of it ran
+from an empty build folder (runs p09 and t18, `runs/t18_signoff.rst`).
+`cws_partition` gave `SIGNOFF PASS` with the same figures. The top's closing
+ECO printed t17's session line for line (setup +9.34 ps at SS, hold +7.92 ps
+at FF). In the top's sign-off run every check that had finished passed,
+`clocks` and `slack` included, and so did all 11 project checks of the
+layouts. The top's drc, levels and record checks had not finished when the run was stopped at its session's landing time, after about 5 h 50 min on a machine about twice as slow as p08's, so the top has **no sign-off verdict** from that run and the design is still not signed off; `make views` and the release runs were not reached. The RTL is frozen at commit `befe5fc`.
 
 ## Targets and results
 
@@ -107,12 +110,14 @@ Closed in this state of the repository:
   floorplan check at route;
 - `make views` (run in the release run on its final databases).
 
-Open, each listed in `signoff/pending`:
+Open (`signoff/pending` lists none, since no check is known to fail):
 
-- `cws_top` sign-off, `clocks`: the reset synchroniser 67.9 ps after the
-  port registers' mean at SS against 44.6 (t16). The changed ECO of commit
-  `71e940b` passes sign-off on t16's route (t17, `SIGNOFF PASS`) but has not
-  yet been through `make release` from an empty build folder;
+- `cws_top` sign-off from an empty build folder: release 1.0 (t16) failed
+  `clocks` on the reset synchroniser (67.9 ps against 44.6 at SS). The ECO
+  of `71e940b` passes it (t17 by hand; t18 from an empty build folder, where
+  `clocks` passed), but t18 was stopped before its drc, levels and record
+  checks ended, so no run has yet given `SIGNOFF PASS cws_top` from an empty
+  build folder; `signoff/pending` is empty, since nothing is known to fail;
 - release 1.0 is not signed off, for that one miss.
 
 Known weaknesses found by the mutation runs and by reading the design:
@@ -223,7 +228,8 @@ project's checks. The levels overlap: the top is placed while the partition
 is routed, routed while the partition has its closing ECO and its sign-off
 run, and the checks of the layouts run beside the top's sign-off run. It
 took 2 h 52 min from an empty build folder on a 15-core machine (the
-release run, p08 and t16; `make views` then took 14 minutes) and runs
+release run, p08 and t16; `make views` then took 14 minutes), and more
+than 5 h 50 min without finishing on a slower machine (p09 and t18); it runs
 outside CI. Each level's sign-off run writes its figures to
 `runs/signoff.csv` (`--record`). `make release` runs `make signoff`, then
 `make views`, then `signoff run --release` at both levels into
