@@ -115,10 +115,17 @@ $(STEPS)/top-eco: $(STEPS)/top-final
 signoff-steps-clear:
 	rm -rf $(STEPS)
 
-signoff-partition: $(STEPS)/partition-eco
-	$(SIGNOFF) run signoff/cws_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+# The top's levels check reads the partition's own run as it stands when the
+# top's run starts, and fails while that run is unfinished. The top's run
+# therefore waits for the partition's, whatever its verdict, which the marker
+# keeps as its exit status.
+$(STEPS)/partition-signoff: $(STEPS)/partition-eco
+	$(SIGNOFF) run signoff/cws_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); echo $$? > $@
 
-signoff-top: $(STEPS)/top-eco
+signoff-partition: $(STEPS)/partition-signoff
+	@test "$$(cat $<)" = 0
+
+signoff-top: $(STEPS)/top-eco $(STEPS)/partition-signoff
 	$(SIGNOFF) run signoff/cws_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # the project's checks of the layouts run beside the top's sign-off run
