@@ -513,7 +513,7 @@ linear in the current, so that is 2.4% at peak load, shared as 1.6% in the top
      - 1.6%
      - 1.38% (9.68 mV) on the worse net
      - VDD 1.07%, VSS 1.73% (top alone)
-     - t10 and t16 (release run), sign-off and ``scripts/ir_maps.py``
+     - t10, t16 and t20, sign-off and ``scripts/ir_maps.py``
    * - partition
      - 0.8%
      - 0.34% (2.36 mV) on the worse net
@@ -565,7 +565,7 @@ from one side only, and there VSS is 0.11% over the share. The clock step
 now moves every clock buffer at least 3 um off the row ends beside the SRAMs
 (``clear_row_ends`` in ``flow/cws_top/clock_feed.tcl``), which t07's
 placement does not have. All of these figures are estimates on t07's
-placement. The sign-off runs on this grid (t09, t10 and the release run t16) read 1.38%
+placement. The sign-off runs on this grid (t09, t10, t16 and t20) read 1.38%
 (9.68 mV) at peak load, within the top's 1.6% share, in line with the
 estimate.
 
@@ -573,8 +573,9 @@ IR maps
 ~~~~~~~
 
 The maps show each level's static drop at 1.25 times peak load, from the
-sign-off runs of the release run, p08 (partition) and t16 (top, on the grid
-described above); t10 gave the same figures.
+sign-off runs of the signed-off ``make signoff``, p11 (partition) and t20
+(top, on the grid described above); t10 and t16 gave the same figures to
+within 0.01 mV.
 At the top, each partition's own worst drop is added to the top's drop at the
 partition's terminal. That is an estimate: a flat analysis would solve both
 grids together, so that the partition's current spreads over its M6 pins as
@@ -582,7 +583,7 @@ its cells draw it, and would give a lower peak at the partitions' middles and
 a higher one wherever the partition's own hot spot lies under a weak part of
 the top's grid. The SRAM views are typical-only, so all figures are
 estimates. At peak load, sign-off reads 1.38% (9.68 mV) on the top's grid
-against its 1.6% share (t16).
+against its 1.6% share (t16, t20).
 
 .. list-table::
    :header-rows: 1
@@ -594,25 +595,25 @@ against its 1.6% share (t16).
    * - partition VDD
      - ``clkbuf_2_3_0_stage_clk[2]``
      - 2.68 mV (0.38%)
-     - p08
+     - p11
    * - partition VSS
      - ``clkbuf_2_3_0_stage_clk[2]``
      - 2.96 mV (0.42%)
-     - p08
+     - p11
    * - top VDD
      - ``clkbuf_1_0_0_clk_repeater_7_repeater_18``; ``u_partition3`` with the partition's own
-     - 7.50 mV (1.07%), 9.43 mV (1.35%) with the partition's own
-     - t16
+     - 7.49 mV (1.07%), 9.43 mV (1.35%) with the partition's own
+     - t20
    * - top VSS
      - ``u_partition2``
      - 12.10 mV (1.73%), 15.06 mV (2.15%) with the partition's own
-     - t16
+     - t20
 
-.. image:: ../runs/pictures/ir_cws_top_VSS_t16.png
-   :alt: VSS drop of cws_top at 1.25 times peak load, run t16
+.. image:: ../runs/pictures/ir_cws_top_VSS_t20.png
+   :alt: VSS drop of cws_top at 1.25 times peak load, run t20
 
-.. image:: ../runs/pictures/ir_cws_top_VDD_t16.png
-   :alt: VDD drop of cws_top at 1.25 times peak load, run t16
+.. image:: ../runs/pictures/ir_cws_top_VDD_t20.png
+   :alt: VDD drop of cws_top at 1.25 times peak load, run t20
 
 Port budgets
 ------------

@@ -351,3 +351,43 @@ blank until a run reaches global and detailed routing.
      - 0 (router)
      - 23,454 placed
      - :doc:`t18_signoff`
+   * - p10
+     - ``cws_partition``
+     - ``make signoff`` on p09's databases (nothing rebuilt); sign-off PASS, identical to p08
+     - +19.96
+     - 0
+     - +6.82
+     -
+     - 0
+     - 55.1% routed, SLVT 23.2%
+     - :doc:`t20_signoff`
+   * - t19
+     - ``cws_top``
+     - same run on t18's databases: sign-off FAIL on levels only, since the top's run started before the partition's had ended (and counted no partition power)
+     - +9.34
+     - 0
+     - +7.93
+     -
+     - 0
+     - 3,295.9 um2 of cells
+     - :doc:`t20_signoff`
+   * - p11
+     - ``cws_partition``
+     - ``make signoff`` of ``cb38694`` on p09's databases; sign-off PASS, identical to p08; release run PASS
+     - +19.96
+     - 0
+     - +6.82
+     -
+     - 0
+     - 55.1% routed, SLVT 23.2%
+     - :doc:`t20_signoff`
+   * - t20
+     - ``cws_top``
+     - same run on t18's databases: sign-off PASS, 29 checks; all 13 project checks pass
+     - +9.34
+     - 0
+     - +7.93
+     -
+     - 0
+     - 3,295.9 um2 of cells, 23,454 placed
+     - :doc:`t20_signoff`

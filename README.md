@@ -10,72 +10,71 @@ partition, `cws_partition`, each with 16 blend lanes and six 64x256 SRAMs; the
 top holds the stream distributor, the batch sequencer, the wedge codebook in
 three 256x128 SRAMs, the result collector and the APB registers.
 
-![cws_top after routing and its closing ECO, release run t16](runs/pictures/cws_top_route_t16.png)
+![cws_top after routing and its closing ECO, run t18, signed off in run t20](runs/pictures/cws_top_route_t18.png)
 
-## Release 1.0: not signed off
+## Sign-off
 
-Release 1.0 is the commit whose README this is. It records one
-`make release` from a clean checkout with an empty build folder at commit
-`2131313` (runs p08 and t16, `runs/t16_release.rst`): `make signoff`,
-`make views`, then `signoff run --release` at both levels.
+`make signoff` at commit `cb38694` gave `SIGNOFF PASS` at both levels, and
+all 13 project checks passed (runs p11 and t20, `runs/t20_signoff.rst`):
 
-- `cws_partition`: **SIGNOFF PASS** in the sign-off run and in the release
-  run. Its figures repeat p05 and p06 to the last digit.
-- `cws_top`: **SIGNOFF FAIL** on one check, `clocks`: the reset
-  synchroniser `u_core_reset_sync/stage_q[1]` is clocked 67.9 ps after the
-  mean of the 346 port registers at SS (50.4 ps at TT), against 44.6 ps. Its
-  leaf of its own, fed from a tap and a repeater over 130 um, takes 139 ps
-  after the branch's buffer. Every other sign-off check of the top passes,
-  timing in both modes at every corner among them. The release run gives
-  the same verdict (`SIGNOFF FAIL cws_top: 29 passed; failed: clocks`).
-- The project's checks: all 13 pass, flat timing across the levels included.
+    SIGNOFF PASS cws_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cws_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
-The design is therefore **not signed off** at release 1.0. Commit `71e940b`
-changes the top's closing ECO so that the synchronisers hang on the spine's
-leaf nearest them. Run t17 applied it to t16's routed top by hand:
-`SIGNOFF PASS cws_top: 30 passed`, the synchronisers +34.4 ps from the mean.
+That run rebuilt nothing in the flow. Its databases are those of
+`make release` at `c0fa83a` in the same clean clone (runs p09 and t18,
+`runs/t18_signoff.rst`), which began with an empty build folder, built both
+levels to GDS with their closing ECOs, and was stopped by the end of its
+session while the top's sign-off run was still checking drc. No single
+uninterrupted `make signoff` from an empty build folder has yet ended in
+`SIGNOFF PASS` at both levels, which is the one reservation on this
+sign-off. The flow repeats exactly at its pinned thread counts (p09 equals
+p08 to the last digit, and t18's closing ECO printed t17's lines), and such
+a run takes about 2 h 52 min on a fast 15-core machine and about 6 h 15 min
+on the slower one used since.
 
-Commit `c0fa83a` emptied `signoff/pending`, and `make release` of it ran
-from an empty build folder (runs p09 and t18, `runs/t18_signoff.rst`).
-`cws_partition` gave `SIGNOFF PASS` with the same figures. The top's closing
-ECO printed t17's session line for line (setup +9.34 ps at SS, hold +7.92 ps
-at FF). In the top's sign-off run every check that had finished passed,
-`clocks` and `slack` included, and so did all 11 project checks of the
-layouts. The top's drc, levels and record checks had not finished when the run was stopped at its session's landing time, after about 5 h 50 min on a machine about twice as slow as p08's, so the top has **no sign-off verdict** from that run and the design is still not signed off; `make views` and the release runs were not reached. The RTL is frozen at commit `befe5fc`.
+`signoff/pending` is empty. Release 1.0 (`make release` at `2131313`,
+runs p08 and t16, `runs/t16_release.rst`) was not signed off: its top
+failed `clocks` on the reset synchroniser, 67.9 ps from the port registers'
+mean against 44.6 ps. The closing ECO of `71e940b` hangs the synchronisers
+on the spine's nearest leaf, and in t20 every port register is within
+37.4 ps. The RTL is
+frozen at commit `befe5fc`.
 
 ## Targets and results
 
-Figures are from the release run (p08 and t16, commit `2131313`) unless
-another run is named (`runs/table.rst`). Timing is sign-off's, with
-extracted parasitics, 5% OCV, 10% on the SRAMs and 27 ps of setup
-uncertainty. Figures that rest on the typical-only SRAM views (power, IR
-drop, paths through an SRAM) are estimates.
+Figures are from the run p11 and t20 ( `make signoff` at commit
+`cb38694` on the databases built at `c0fa83a`) unless another run is named
+(`runs/table.rst`). Timing is sign-off's, with extracted parasitics, 5%
+OCV, 10% on the SRAMs and 27 ps of setup uncertainty. Figures that rest on
+the typical-only SRAM views (power, IR drop, paths through an SRAM) are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 0.892 ns (1.121 GHz) | partition met, +19.96 ps at SS; top met, +0.87 ps at SS | p08, t16 |
-| setup and hold, both modes, SS and FF | met with 5% OCV | partition: setup +19.96 ps at SS, hold +11.8 ps at SS and +6.8 ps at FF; top: setup +0.87 ps at SS, hold +25.2 ps at SS and +7.8 ps at FF; flat timing across the levels: setup +0.9 ps at SS, hold +11.8 ps at SS and +6.8 ps at FF, shift mode met, every register timed | p08, t16 |
-| throughput | at least 1,777 pixels per 1,000 cycles | 1,777.8 (sign-off's workload run) | t16 |
-| result latency | at most 16 cycles from the last candidate read | 12 to 15 edges from the bank read and 13 to 16 from the codebook read, partitions 0 to 3 (`scripts/result_latency.py`) | t16 |
-| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 2 to 6 buffers or inverters with even inversion; at most 475.4 ps from the register's clock pin to `u_partition1/wedge_mask[89]` against 540 ps (`scripts/broadcast.tcl`) | t16 |
-| SLVT share | at most 35% of cells at each level | partition 23.2%, top 5.1% of its own cells, 20.7% over the whole (`scripts/slvt_share.tcl`) | p08, t16 |
-| static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS); top alone 1.07% (VDD) and 1.73% (VSS), and with each partition's own drop added 1.35% (VDD) and 2.15% (VSS) at `u_partition2`; sign-off reads 1.38% at peak load against the top's 1.6% share and 0.34% for the partition (`scripts/ir_maps.py`; estimates: typical-only SRAM views) | p08, t16 |
-| SRAM power | 4 mW per 64x256 and 5 mW per 256x128 at full rate | 4.005 mW each 64x256, 5.005 mW each 256x128 (`scripts/sram_power.py`) | p08, t16 |
-| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine; port registers within sign-off's 44.6 ps of the mean | partition: skew 67.0 ps at SS, port registers within 42.0 ps; top: spine skew 93.6 ps at SS (489.5 to 583.1 ps), 62.3 ps at FF, insertion 515.2 ps (mean); partitions +25.2 to +34.3 ps at SS and +33.3 to +40.7 ps at FF from the spine's mean; top port registers: **67.9 ps at SS, over** (the reset synchroniser; every other port register within 44.6 ps) | p08, t16 |
-| scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | 40 chains flushed on both final netlists: partitions 8 of 487 or 488 each, top 6 `clk` chains of 562 or 563 and 2 `pclk` chains of 379, 19,732 scan flops | t16 |
-| partition cells | about 26,000 (limit 52,000) | 30,316 after synthesis, 36,520 placed | p08 |
-| top cells | about 14,000 of its own (limit 28,000) | 14,857 after synthesis, 23,460 placed | t16 |
-| partition outline | about 1.6:1 at 53%; die at most 27,600 um2 (goal frozen with the RTL) | 203.0 x 127.4 um core, 1.57:1, 55.1% routed; die 207.36 x 131.76 um, 27,322 um2 | p08 |
-| monitor keep-out | 8 x 8 um, no cells, no M1 to M4 routing | no cell and no M1 to M4 shape inside (floorplan check at route) | p08 |
-| top die | from the partition outline, the spine and the channels | 432 x 356 um: two partitions (207.36 um) and a 10 um channel need 424.72 um across, two rows (131.76 um) and a 90 um spine need 353.52 um, and the rest goes to edge channels of 3.6 and 1.2 um (specification, the top) | t01, t16 |
-| channels | at most 12 um | widest 9.94 um, no cells | t16 |
-| coverage | 90% of lines and branches | top 100% of lines, 282 of 285 branches; partition 100% and 48 of 49 | f03 |
-| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | f03 |
+| core clock | 0.892 ns (1.121 GHz) | partition met, +19.96 ps at SS; top met, +9.34 ps at SS | p11, t20 |
+| setup and hold, both modes, SS and FF | met with 5% OCV | partition: setup +19.96 ps at SS, hold +11.8 ps at SS and +6.8 ps at FF; top: setup +9.34 ps at SS, hold +25.1 ps at SS and +7.9 ps at FF; flat timing across the levels: setup +9.3 ps at SS, hold +11.8 ps at SS and +6.8 ps at FF, shift mode met, every register timed | p11, t20 |
+| throughput | at least 1,777 pixels per 1,000 cycles | 1,777.8 (sign-off's workload run) | t20 |
+| result latency | at most 16 cycles from the last candidate read | 12 to 15 edges from the bank read and 13 to 16 from the codebook read, partitions 0 to 3 (`scripts/result_latency.py`) | t20 |
+| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 2 to 6 buffers or inverters with even inversion; at most 474.0 ps from the register's clock pin to `u_partition1/wedge_mask[89]` against 540 ps (`scripts/broadcast.tcl`) | t20 |
+| SLVT share | at most 35% of cells at each level | partition 23.2%, top 5.1% of its own cells, 20.7% over the whole (`scripts/slvt_share.tcl`) | p11, t20 |
+| static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS); top alone 1.07% (VDD) and 1.73% (VSS), and with each partition's own drop added 1.35% (VDD) and 2.15% (VSS) at `u_partition2`; sign-off reads 1.38% at peak load against the top's 1.6% share and 0.34% for the partition (`scripts/ir_maps.py`; estimates: typical-only SRAM views) | p11, t20 |
+| SRAM power | 4 mW per 64x256 and 5 mW per 256x128 at full rate | 4.005 mW each 64x256, 5.005 mW each 256x128 (`scripts/sram_power.py`) | p11, t20 |
+| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine; port registers within sign-off's 44.6 ps of the mean | partition: skew 67.0 ps at SS, port registers within 42.0 ps; top: spine skew 82.9 ps at SS (489.5 to 572.4 ps), insertion 515.2 ps (mean); partitions +25.0 to +34.1 ps at SS from the spine's mean; top port registers within 37.4 ps at SS | p11, t20 |
+| scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | 40 chains flushed on both final netlists: partitions 8 of 487 or 488 each, top 6 `clk` chains of 562 or 563 and 2 `pclk` chains of 379, 19,732 scan flops | t20 |
+| partition cells | about 26,000 (limit 52,000) | 30,316 after synthesis, 36,520 placed | p11 |
+| top cells | about 14,000 of its own (limit 28,000) | 14,857 after synthesis, 23,454 placed | t20 |
+| partition outline | about 1.6:1 at 53%; die at most 27,600 um2 (goal frozen with the RTL) | 203.0 x 127.4 um core, 1.57:1, 55.1% routed; die 207.36 x 131.76 um, 27,322 um2 | p11 |
+| monitor keep-out | 8 x 8 um, no cells, no M1 to M4 routing | no cell and no M1 to M4 shape inside (floorplan check at route) | p11 |
+| top die | from the partition outline, the spine and the channels | 432 x 356 um: two partitions (207.36 um) and a 10 um channel need 424.72 um across, two rows (131.76 um) and a 90 um spine need 353.52 um, and the rest goes to edge channels of 3.6 and 1.2 um (specification, the top) | t01, t20 |
+| channels | at most 12 um | widest 9.94 um, no cells | t20 |
+| coverage | 90% of lines and branches | top 100% of lines, 282 of 285 branches; partition 100% and 48 of 49 | p11, t20 |
+| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | p11, t20 |
 
 Hold buffers: the partition's flow put in 4,365 after the tree and 526 at
 global route, its closing ECO 52; the top's flow 2,121 and 523, its closing
-ECO 93 (p08, t16). The ten worst setup and hold endpoints of each mode and
-corner are in the flat timing reports (`scripts/flat_timing.sh`).
+ECO 93 (p08 and t16; p09 and t18 repeat them). The ten worst setup and
+hold endpoints of each mode and corner are in the flat timing reports
+(`scripts/flat_timing.sh`).
 
 ## What is closed and what is open
 
@@ -92,33 +91,32 @@ Closed in this state of the repository:
   both levels;
 - constraints for both modes and both levels, with the scan ports' budgets
   shared between the levels (specification, port budgets across the levels);
-- `cws_partition` signed off: `SIGNOFF PASS` from an empty build folder in
-  p06 and again in the release run p08, with its release run passing too;
-- `make release` from an empty build folder: both levels to GDS with their
-  closing ECOs, the sign-off runs, every project check, the hand-off views
-  and the release runs (p08 and t16);
-- `cws_top` routed clean, its closing ECO routed clean, and its sign-off run
-  passing every check but `clocks`: timing in both modes at every corner,
-  electrical, the drop (1.38% at peak load against the top's 1.6% share),
-  drc, lvs, routing, levels, equivalence, crossings and the bench on the
-  final netlist (t16);
-- the project's own checks, each seen to fail on a planted fault, all
-  passing on the release run's databases: flat timing across the levels
-  (every register timed in shift mode, the ten worst endpoints of each mode
-  and corner listed), spine skew, broadcast, SLVT share, IR maps, SRAM
-  power, scan shift, four-state reset, result latency, view timing and the
-  floorplan check at route;
-- `make views` (run in the release run on its final databases).
+- `cws_partition`: `SIGNOFF PASS` from an empty build folder in p06, p08
+  and p09, and again in p10 and p11, with its release run passing in p08
+  and p11;
+- `cws_top`: `SIGNOFF PASS` with 29 checks in t20, on the databases that
+  t18 built from an empty build folder: timing in both modes at every
+  corner (setup +9.34 ps, hold +7.9 ps), clocks (port registers within
+  37.4 ps of the mean), electrical, the drop (1.38% at peak load against the
+  top's 1.6% share), drc, lvs, routing, levels, equivalence, crossings and
+  the bench on the final netlist;
+- the project's own checks, each seen to fail on a planted fault, all 13
+  passing in t20: flat timing across the levels (every register timed in
+  shift mode, the ten worst endpoints of each mode and corner listed), spine
+  skew, broadcast, SLVT share, IR maps, SRAM power, scan shift, four-state
+  reset, result latency, view timing and the floorplan check at route;
+- `make views` on the same databases (beside p10), every view built and its
+  checks passing.
 
-Open (`signoff/pending` lists none, since no check is known to fail):
+Open (`signoff/pending` lists none, since no check fails):
 
-- `cws_top` sign-off from an empty build folder: release 1.0 (t16) failed
-  `clocks` on the reset synchroniser (67.9 ps against 44.6 at SS). The ECO
-  of `71e940b` passes it (t17 by hand; t18 from an empty build folder, where
-  `clocks` passed), but t18 was stopped before its drc, levels and record
-  checks ended, so no run has yet given `SIGNOFF PASS cws_top` from an empty
-  build folder; `signoff/pending` is empty, since nothing is known to fail;
-- release 1.0 is not signed off, for that one miss.
+- no uninterrupted `make signoff` from an empty build folder has ended
+  with `SIGNOFF PASS` at both levels. The signed-off run p11 and t20 judged
+  databases that p09 and t18 built from an empty build folder in an earlier
+  invocation, which the end of its session stopped during the top's
+  sign-off run (`runs/t20_signoff.rst`);
+- the release runs of this state: the partition's passed (p11), and the
+  top's had not ended when this state was committed.
 
 Known weaknesses found by the mutation runs and by reading the design:
 
@@ -226,11 +224,12 @@ sign-off runs), and `signoff`, which builds both levels from the sources to
 GDS, each level's closing ECO included, runs `signoff run` on each and the
 project's checks. The levels overlap: the top is placed while the partition
 is routed, routed while the partition has its closing ECO and its sign-off
-run, and the checks of the layouts run beside the top's sign-off run. It
-took 2 h 52 min from an empty build folder on a 15-core machine (the
-release run, p08 and t16; `make views` then took 14 minutes), and more
-than 5 h 50 min without finishing on a slower machine (p09 and t18); it runs
-outside CI. Each level's sign-off run writes its figures to
+run, and the checks of the layouts run beside the top's sign-off run,
+which starts once the partition's has ended. It took 2 h 52 min from an
+empty build folder on a 15-core machine (the release run, p08 and t16;
+`make views` then took 14 minutes). On a slower machine the flow took 5
+hours (p09 and t18), and the sign-off runs and checks on its databases 86
+minutes (p11 and t20). It runs outside CI. Each level's sign-off run writes its figures to
 `runs/signoff.csv` (`--record`). `make release` runs `make signoff`, then
 `make views`, then `signoff run --release` at both levels into
 `build/release/`. `make check-tests` runs each project check's
