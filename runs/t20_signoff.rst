@@ -64,9 +64,14 @@ Lines of the top's checks::
    PASS  drc          3 of 3 items passed, 3953 s
    PASS  levels       1 of 1 items passed, 0 s
 
-The partition's figures repeat p05, p06, p08 and p09 to the last digit. The
-partition's release run (``signoff run --release``) ran beside the top's
-sign-off run: ``SIGNOFF PASS cws_partition: 28 passed``.
+The partition's figures repeat p05, p06, p08 and p09 to the last digit.
+The release runs (``signoff run --release``, the commands of ``make
+release``) ran on the same databases, the partition's beside the top's
+sign-off run and the top's after it, so that its record check compared
+with t20's figures::
+
+   SIGNOFF PASS cws_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cws_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
 
 .. list-table:: Top, release 1.0 (t16) against this run (t20), sign-off's figures
    :header-rows: 1

@@ -383,7 +383,7 @@ blank until a run reaches global and detailed routing.
      - :doc:`t20_signoff`
    * - t20
      - ``cws_top``
-     - same run on t18's databases: sign-off PASS, 29 checks; all 13 project checks pass
+     - same run on t18's databases: sign-off PASS, 29 checks; all 13 project checks pass; release run PASS, 30 checks
      - +9.34
      - 0
      - +7.93

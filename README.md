@@ -32,6 +32,13 @@ p08 to the last digit, and t18's closing ECO printed t17's lines), and such
 a run takes about 2 h 52 min on a fast 15-core machine and about 6 h 15 min
 on the slower one used since.
 
+The release bars pass at both levels on the same databases
+(`signoff run --release`: `SIGNOFF PASS cws_partition: 28 passed`,
+`SIGNOFF PASS cws_top: 30 passed`, its record check comparing with t20's
+figures), and `make views` built every hand-off view from them with its
+checks passing. Release 1.1 is the commit whose README this is, with the
+reservation above.
+
 `signoff/pending` is empty. Release 1.0 (`make release` at `2131313`,
 runs p08 and t16, `runs/t16_release.rst`) was not signed off: its top
 failed `clocks` on the reset synchroniser, 67.9 ps from the port registers'
@@ -115,8 +122,8 @@ Open (`signoff/pending` lists none, since no check fails):
   databases that p09 and t18 built from an empty build folder in an earlier
   invocation, which the end of its session stopped during the top's
   sign-off run (`runs/t20_signoff.rst`);
-- the release runs of this state: the partition's passed (p11), and the
-  top's had not ended when this state was committed.
+- the release runs and `make views` of release 1.1 ran in invocations of
+  their own on those databases, not as one `make release`.
 
 Known weaknesses found by the mutation runs and by reading the design:
 
