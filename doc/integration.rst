@@ -565,7 +565,7 @@ from one side only, and there VSS is 0.11% over the share. The clock step
 now moves every clock buffer at least 3 um off the row ends beside the SRAMs
 (``clear_row_ends`` in ``flow/cws_top/clock_feed.tcl``), which t07's
 placement does not have. All of these figures are estimates on t07's
-placement. The sign-off runs on this grid (t09, t10, t16 and t20) read 1.38%
+placement. The sign-off runs on this grid (t09, t10, t16, t20 and t21) read 1.38%
 (9.68 mV) at peak load, within the top's 1.6% share, in line with the
 estimate.
 
@@ -574,8 +574,9 @@ IR maps
 
 The maps show each level's static drop at 1.25 times peak load, from the
 sign-off runs of the signed-off ``make signoff``, p11 (partition) and t20
-(top, on the grid described above); t10 and t16 gave the same figures to
-within 0.01 mV.
+(top, on the grid described above); the release run p12 and t21, built
+from an empty build folder, drew the same maps byte for byte, and t10 and
+t16 gave the same figures to within 0.01 mV.
 At the top, each partition's own worst drop is added to the top's drop at the
 partition's terminal. That is an estimate: a flat analysis would solve both
 grids together, so that the partition's current spreads over its M6 pins as

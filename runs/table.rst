@@ -391,3 +391,23 @@ blank until a run reaches global and detailed routing.
      - 0
      - 3,295.9 um2 of cells, 23,454 placed
      - :doc:`t20_signoff`
+   * - p12
+     - ``cws_partition``
+     - ``make release`` of ``4af1bd1`` from an empty build folder: built from the sources, sign-off PASS, identical to p11; release run PASS
+     - +19.96
+     - 0
+     - +6.82
+     -
+     - 0
+     - 55.1% routed, SLVT 23.2%
+     - :doc:`t21_release`
+   * - t21
+     - ``cws_top``
+     - same run: built from the sources, sign-off PASS, 29 checks; all 13 project checks pass; views built; release run PASS, 30 checks; identical to t20
+     - +9.34
+     - 0
+     - +7.93
+     -
+     - 0
+     - 3,295.9 um2 of cells, 23,454 placed
+     - :doc:`t21_release`

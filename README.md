@@ -10,76 +10,78 @@ partition, `cws_partition`, each with 16 blend lanes and six 64x256 SRAMs; the
 top holds the stream distributor, the batch sequencer, the wedge codebook in
 three 256x128 SRAMs, the result collector and the APB registers.
 
-![cws_top after routing and its closing ECO, run t18, signed off in run t20](runs/pictures/cws_top_route_t18.png)
+![cws_top after routing and its closing ECO, run t21 (make release at 4af1bd1), signed off in the same run](runs/pictures/cws_top_route_t21.png)
 
 ## Sign-off
 
-`make signoff` at commit `cb38694` gave `SIGNOFF PASS` at both levels, and
-all 13 project checks passed (runs p11 and t20, `runs/t20_signoff.rst`):
+`make release` at commit `4af1bd1`, in a fresh clone with an empty build
+folder, built both levels from the sources to GDS and signed them off in
+one uninterrupted invocation (runs p12 and t21, `runs/t21_release.rst`).
+Its `make signoff` took 3 h 15 min on a 15-core machine and ended with:
 
     SIGNOFF PASS cws_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cws_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
-That run rebuilt nothing in the flow. Its databases are those of
-`make release` at `c0fa83a` in the same clean clone (runs p09 and t18,
-`runs/t18_signoff.rst`), which began with an empty build folder, built both
-levels to GDS with their closing ECOs, and was stopped by the end of its
-session while the top's sign-off run was still checking drc. No single
-uninterrupted `make signoff` from an empty build folder has yet ended in
-`SIGNOFF PASS` at both levels, which is the one reservation on this
-sign-off. The flow repeats exactly at its pinned thread counts (p09 equals
-p08 to the last digit, and t18's closing ECO printed t17's lines), and such
-a run takes about 2 h 52 min on a fast 15-core machine and about 6 h 15 min
-on the slower one used since.
+and all 13 project checks passing. `lock` is not applicable in a clone
+without the locked limits beside it; the working checkout's `signoff lock`
+passes. The same invocation then built the hand-off views (`make views`,
+its checks passing) and ran the release bars at both levels:
 
-The release bars pass at both levels on the same databases
-(`signoff run --release`: `SIGNOFF PASS cws_partition: 28 passed`,
-`SIGNOFF PASS cws_top: 30 passed`, its record check comparing with t20's
-figures), and `make views` built every hand-off view from them with its
-checks passing. Release 1.1 is the commit whose README this is, with the
-reservation above.
+    SIGNOFF PASS cws_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cws_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+with the record check comparing each figure with `runs/signoff.csv`. The
+whole `make release` exited with status 0 after 4 h 14 min.
+
+The figures repeat those of p11 and t20 (`runs/t20_signoff.rst`) to the
+last digit, so `runs/signoff.csv`, which this run's `--record` rewrote, is
+unchanged. The flow repeats exactly at its pinned thread counts, here on a
+different machine from the one that built p09 and t18. Release 1.2 is the
+commit whose README this is; it differs from `4af1bd1` only in run records,
+pictures and documentation.
 
 `signoff/pending` is empty. Release 1.0 (`make release` at `2131313`,
 runs p08 and t16, `runs/t16_release.rst`) was not signed off: its top
 failed `clocks` on the reset synchroniser, 67.9 ps from the port registers'
 mean against 44.6 ps. The closing ECO of `71e940b` hangs the synchronisers
-on the spine's nearest leaf, and in t20 every port register is within
-37.4 ps. The RTL is
-frozen at commit `befe5fc`.
+on the spine's nearest leaf, and in t21 every port register is within
+37.4 ps. Release 1.1 (`4af1bd1`) was signed off on databases built in an
+earlier invocation than its sign-off runs (p11 and t20). The RTL is frozen
+at commit `befe5fc`.
 
 ## Targets and results
 
-Figures are from the run p11 and t20 ( `make signoff` at commit
-`cb38694` on the databases built at `c0fa83a`) unless another run is named
-(`runs/table.rst`). Timing is sign-off's, with extracted parasitics, 5%
+Figures are from the runs p12 and t21 (`make release` at commit
+`4af1bd1` from an empty build folder) unless another run is named
+(`runs/table.rst`); p11 and t20 gave the same figures. Timing is sign-off's, with extracted parasitics, 5%
 OCV, 10% on the SRAMs and 27 ps of setup uncertainty. Figures that rest on
 the typical-only SRAM views (power, IR drop, paths through an SRAM) are
 estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 0.892 ns (1.121 GHz) | partition met, +19.96 ps at SS; top met, +9.34 ps at SS | p11, t20 |
-| setup and hold, both modes, SS and FF | met with 5% OCV | partition: setup +19.96 ps at SS, hold +11.8 ps at SS and +6.8 ps at FF; top: setup +9.34 ps at SS, hold +25.1 ps at SS and +7.9 ps at FF; flat timing across the levels: setup +9.3 ps at SS, hold +11.8 ps at SS and +6.8 ps at FF, shift mode met, every register timed | p11, t20 |
-| throughput | at least 1,777 pixels per 1,000 cycles | 1,777.8 (sign-off's workload run) | t20 |
-| result latency | at most 16 cycles from the last candidate read | 12 to 15 edges from the bank read and 13 to 16 from the codebook read, partitions 0 to 3 (`scripts/result_latency.py`) | t20 |
-| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 2 to 6 buffers or inverters with even inversion; at most 474.0 ps from the register's clock pin to `u_partition1/wedge_mask[89]` against 540 ps (`scripts/broadcast.tcl`) | t20 |
-| SLVT share | at most 35% of cells at each level | partition 23.2%, top 5.1% of its own cells, 20.7% over the whole (`scripts/slvt_share.tcl`) | p11, t20 |
-| static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS); top alone 1.07% (VDD) and 1.73% (VSS), and with each partition's own drop added 1.35% (VDD) and 2.15% (VSS) at `u_partition2`; sign-off reads 1.38% at peak load against the top's 1.6% share and 0.34% for the partition (`scripts/ir_maps.py`; estimates: typical-only SRAM views) | p11, t20 |
-| SRAM power | 4 mW per 64x256 and 5 mW per 256x128 at full rate | 4.005 mW each 64x256, 5.005 mW each 256x128 (`scripts/sram_power.py`) | p11, t20 |
-| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine; port registers within sign-off's 44.6 ps of the mean | partition: skew 67.0 ps at SS, port registers within 42.0 ps; top: spine skew 82.9 ps at SS (489.5 to 572.4 ps), insertion 515.2 ps (mean); partitions +25.0 to +34.1 ps at SS from the spine's mean; top port registers within 37.4 ps at SS | p11, t20 |
-| scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | 40 chains flushed on both final netlists: partitions 8 of 487 or 488 each, top 6 `clk` chains of 562 or 563 and 2 `pclk` chains of 379, 19,732 scan flops | t20 |
-| partition cells | about 26,000 (limit 52,000) | 30,316 after synthesis, 36,520 placed | p11 |
-| top cells | about 14,000 of its own (limit 28,000) | 14,857 after synthesis, 23,454 placed | t20 |
-| partition outline | about 1.6:1 at 53%; die at most 27,600 um2 (goal frozen with the RTL) | 203.0 x 127.4 um core, 1.57:1, 55.1% routed; die 207.36 x 131.76 um, 27,322 um2 | p11 |
-| monitor keep-out | 8 x 8 um, no cells, no M1 to M4 routing | no cell and no M1 to M4 shape inside (floorplan check at route) | p11 |
-| top die | from the partition outline, the spine and the channels | 432 x 356 um: two partitions (207.36 um) and a 10 um channel need 424.72 um across, two rows (131.76 um) and a 90 um spine need 353.52 um, and the rest goes to edge channels of 3.6 and 1.2 um (specification, the top) | t01, t20 |
-| channels | at most 12 um | widest 9.94 um, no cells | t20 |
-| coverage | 90% of lines and branches | top 100% of lines, 282 of 285 branches; partition 100% and 48 of 49 | p11, t20 |
-| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | p11, t20 |
+| core clock | 0.892 ns (1.121 GHz) | partition met, +19.96 ps at SS; top met, +9.34 ps at SS | p12, t21 |
+| setup and hold, both modes, SS and FF | met with 5% OCV | partition: setup +19.96 ps at SS, hold +11.8 ps at SS and +6.8 ps at FF; top: setup +9.34 ps at SS, hold +25.1 ps at SS and +7.9 ps at FF; flat timing across the levels: setup +9.3 ps at SS, hold +11.8 ps at SS and +6.8 ps at FF, shift mode met, every register timed | p12, t21 |
+| throughput | at least 1,777 pixels per 1,000 cycles | 1,777.8 (sign-off's workload run) | t21 |
+| result latency | at most 16 cycles from the last candidate read | 12 to 15 edges from the bank read and 13 to 16 from the codebook read, partitions 0 to 3 (`scripts/result_latency.py`) | t21 |
+| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 2 to 6 buffers or inverters with even inversion; at most 474.0 ps from the register's clock pin to `u_partition1/wedge_mask[89]` against 540 ps (`scripts/broadcast.tcl`) | t21 |
+| SLVT share | at most 35% of cells at each level | partition 23.2%, top 5.1% of its own cells, 20.7% over the whole (`scripts/slvt_share.tcl`) | p12, t21 |
+| static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS); top alone 1.07% (VDD) and 1.73% (VSS), and with each partition's own drop added 1.35% (VDD) and 2.15% (VSS) at `u_partition2`; sign-off reads 1.38% at peak load against the top's 1.6% share and 0.34% for the partition (`scripts/ir_maps.py`; estimates: typical-only SRAM views) | p12, t21 |
+| SRAM power | 4 mW per 64x256 and 5 mW per 256x128 at full rate | 4.005 mW each 64x256, 5.005 mW each 256x128 (`scripts/sram_power.py`) | p12, t21 |
+| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine; port registers within sign-off's 44.6 ps of the mean | partition: skew 67.0 ps at SS, port registers within 42.0 ps; top: spine skew 82.9 ps at SS (489.5 to 572.4 ps), insertion 515.2 ps (mean); partitions +25.0 to +34.1 ps at SS from the spine's mean; top port registers within 37.4 ps at SS | p12, t21 |
+| scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | 40 chains flushed on both final netlists: partitions 8 of 487 or 488 each, top 6 `clk` chains of 562 or 563 and 2 `pclk` chains of 379, 19,732 scan flops | t21 |
+| partition cells | about 26,000 (limit 52,000) | 30,316 after synthesis, 36,520 placed | p12 |
+| top cells | about 14,000 of its own (limit 28,000) | 14,857 after synthesis, 23,454 placed | t21 |
+| partition outline | about 1.6:1 at 53%; die at most 27,600 um2 (goal frozen with the RTL) | 203.0 x 127.4 um core, 1.57:1, 55.1% routed; die 207.36 x 131.76 um, 27,322 um2 | p12 |
+| monitor keep-out | 8 x 8 um, no cells, no M1 to M4 routing | no cell and no M1 to M4 shape inside (floorplan check at route) | p12 |
+| top die | from the partition outline, the spine and the channels | 432 x 356 um: two partitions (207.36 um) and a 10 um channel need 424.72 um across, two rows (131.76 um) and a 90 um spine need 353.52 um, and the rest goes to edge channels of 3.6 and 1.2 um (specification, the top) | t01, t21 |
+| channels | at most 12 um | widest 9.94 um, no cells | t21 |
+| coverage | 90% of lines and branches | top 100% of lines, 282 of 285 branches; partition 100% and 48 of 49 | p12, t21 |
+| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | p12, t21 |
 
 Hold buffers: the partition's flow put in 4,365 after the tree and 526 at
 global route, its closing ECO 52; the top's flow 2,121 and 523, its closing
-ECO 93 (p08 and t16; p09 and t18 repeat them). The ten worst setup and
+ECO 93 (p08 and t16; p09 and t18, and p12 and t21, repeat them). The ten worst setup and
 hold endpoints of each mode and corner are in the flat timing reports
 (`scripts/flat_timing.sh`).
 
@@ -98,32 +100,29 @@ Closed in this state of the repository:
   both levels;
 - constraints for both modes and both levels, with the scan ports' budgets
   shared between the levels (specification, port budgets across the levels);
-- `cws_partition`: `SIGNOFF PASS` from an empty build folder in p06, p08
-  and p09, and again in p10 and p11, with its release run passing in p08
-  and p11;
-- `cws_top`: `SIGNOFF PASS` with 29 checks in t20, on the databases that
-  t18 built from an empty build folder: timing in both modes at every
+- one uninterrupted `make release` from an empty build folder (p12 and
+  t21, at `4af1bd1`): both levels built from the sources, `SIGNOFF PASS`
+  at both, all 13 project checks passing, the views built and the release
+  bars passing at both levels;
+- `cws_partition`: `SIGNOFF PASS` from an empty build folder in p06, p08,
+  p09 and p12, and again in p10 and p11, with its release run passing in
+  p08, p11 and p12;
+- `cws_top`: `SIGNOFF PASS` with 29 checks in t21 (and in t20, on the
+  databases that t18 built): timing in both modes at every
   corner (setup +9.34 ps, hold +7.9 ps), clocks (port registers within
   37.4 ps of the mean), electrical, the drop (1.38% at peak load against the
   top's 1.6% share), drc, lvs, routing, levels, equivalence, crossings and
   the bench on the final netlist;
 - the project's own checks, each seen to fail on a planted fault, all 13
-  passing in t20: flat timing across the levels (every register timed in
+  passing in t20 and t21: flat timing across the levels (every register timed in
   shift mode, the ten worst endpoints of each mode and corner listed), spine
   skew, broadcast, SLVT share, IR maps, SRAM power, scan shift, four-state
   reset, result latency, view timing and the floorplan check at route;
-- `make views` on the same databases (beside p10), every view built and its
+- `make views` in the same `make release` (t21), every view built and its
   checks passing.
 
-Open (`signoff/pending` lists none, since no check fails):
-
-- no uninterrupted `make signoff` from an empty build folder has ended
-  with `SIGNOFF PASS` at both levels. The signed-off run p11 and t20 judged
-  databases that p09 and t18 built from an empty build folder in an earlier
-  invocation, which the end of its session stopped during the top's
-  sign-off run (`runs/t20_signoff.rst`);
-- the release runs and `make views` of release 1.1 ran in invocations of
-  their own on those databases, not as one `make release`.
+Open: nothing that a check judges (`signoff/pending` lists none). The
+weaknesses below stand.
 
 Known weaknesses found by the mutation runs and by reading the design:
 
@@ -232,9 +231,10 @@ GDS, each level's closing ECO included, runs `signoff run` on each and the
 project's checks. The levels overlap: the top is placed while the partition
 is routed, routed while the partition has its closing ECO and its sign-off
 run, and the checks of the layouts run beside the top's sign-off run,
-which starts once the partition's has ended. It took 2 h 52 min from an
-empty build folder on a 15-core machine (the release run, p08 and t16;
-`make views` then took 14 minutes). On a slower machine the flow took 5
+which starts once the partition's has ended. It took 3 h 15 min from an
+empty build folder on a 15-core AMD EPYC machine (the release run p12 and
+t21; `make views` then took 13 minutes), and 2 h 52 min on an earlier
+15-core machine (p08 and t16). On a slower machine the flow took 5
 hours (p09 and t18), and the sign-off runs and checks on its databases 86
 minutes (p11 and t20). It runs outside CI. Each level's sign-off run writes its figures to
 `runs/signoff.csv` (`--record`). `make release` runs `make signoff`, then
