@@ -122,6 +122,31 @@ chains have their ports on its side of the die, and chains 32 to 37 of the
 spine go east to leave the west edge to the stream and APB ports. Signals
 route on M2 to M7, and M8 and M9 carry the supply only.
 
+.. figure:: ../runs/pictures/cws_top_gds_t21.png
+   :width: 100%
+
+   The merged GDS of run t21 with every level of hierarchy expanded, drawn by
+   ``$PYTHON_EXE scripts/gds_picture.py build/flow_top/results/asap7/cws_top/eco/6_final.gds cws_top runs/pictures/cws_top_gds_t21.png``.
+
+   Signal wires are drawn solid, in a colour for each layer: M1 pale blue
+   (mostly the cells' own), M2 red, M3 green, M4 orange, M5 cyan, M6 magenta
+   and M7 brown. Supply wires on every layer and all vias are drawn as thin
+   grey outlines, because the grid would otherwise cover the die. M8 and M9
+   carry no signal, so they appear as outlines only. The SRAMs have no GDS of
+   their own and are drawn as the black outlines of their LEF macros, as are
+   the die and the partitions.
+
+.. figure:: ../runs/pictures/cws_top_gds_corner_t21.png
+   :width: 100%
+
+   The south-west corner of ``u_partition0`` in the same GDS (x = 0 to 42 um,
+   y = 206 to 234 um), drawn by the same command with ``--box 0 206 42 234``
+   and ``runs/pictures/cws_top_gds_corner_t21.png`` as the output.
+
+   The monitor keep-out is the empty square in the partition's corner. The
+   partition's pins cross its pin edge on M5 into the west end of the spine,
+   whose cells and wiring fill the lower half.
+
 Bump and grid plan
 ------------------
 
@@ -175,11 +200,12 @@ bump are the chip's. A pad covers exactly five straps, and the next straps of
 its group stand 0.375 um clear of its edges. The nearest strap of the other
 net is at least 16 um from the pad.
 
-.. figure:: ../runs/pictures/bumps_over_floorplan.png
+.. figure:: ../runs/pictures/bumps_over_floorplan_t21.png
    :width: 100%
 
-   Bumps over the top's floorplan, drawn by ``flow/cws_top/bump_picture.py``
-   from the bump table and the floorplan database.
+   Bumps over the floorplan of run t21, drawn from the bump table and the
+   floorplan database by
+   ``$PYTHON_EXE flow/cws_top/bump_picture.py --out runs/pictures/bumps_over_floorplan_t21.png``.
 
 Straps
 ~~~~~~
@@ -610,11 +636,31 @@ against its 1.6% share (t16, t20).
      - 12.10 mV (1.73%), 15.06 mV (2.15%) with the partition's own
      - t20
 
-.. image:: ../runs/pictures/ir_cws_top_VSS_t20.png
-   :alt: VSS drop of cws_top at 1.25 times peak load, run t20
+The maps below are the top's of t20 and the partition's of p12, which
+``scripts/ir_maps.py`` wrote to ``build/ir_maps`` in the release build of p12
+and t21. Both are at 1.25 times peak-load power, and because that power
+rests on the typical-only SRAM views, the maps are estimates. Every instance
+that draws current is painted with its own drop, the die and the macros
+(SRAMs, and at the top the partitions) are outlined in white, and a white
+cross marks the worst instance. Full scale is the level's share at 1.25 times peak load,
+1.0% of 0.7 V (7.0 mV) for the partition and 2.0% (14.0 mV) for the top, and
+a drop above it is drawn magenta. The partition's maps show its own grid
+alone, without the top's drop at its terminal. The run is not written on
+these maps, because ``make signoff`` runs the script without ``--run``.
 
-.. image:: ../runs/pictures/ir_cws_top_VDD_t20.png
-   :alt: VDD drop of cws_top at 1.25 times peak load, run t20
+.. list-table::
+   :header-rows: 1
+
+   * - top, run t20
+     - partition, run p12
+   * - .. image:: ../runs/pictures/ir_cws_top_VDD_t20.png
+          :alt: VDD drop of cws_top at 1.25 times peak load, run t20
+     - .. image:: ../runs/pictures/ir_cws_partition_VDD_p12.png
+          :alt: VDD drop of cws_partition at 1.25 times peak load, run p12
+   * - .. image:: ../runs/pictures/ir_cws_top_VSS_t20.png
+          :alt: VSS drop of cws_top at 1.25 times peak load, run t20
+     - .. image:: ../runs/pictures/ir_cws_partition_VSS_p12.png
+          :alt: VSS drop of cws_partition at 1.25 times peak load, run p12
 
 Port budgets
 ------------

@@ -15,7 +15,7 @@ east column, pin edges toward the centre, and the two source SRAMs stand back
 to back in the north middle. All 467 signal pins are on the south edge on M5,
 clear of the 8 x 8 um monitor keep-out in the south-west corner.
 
-.. image:: pictures/cws_partition_floorplan_grid.png
+.. image:: pictures/cws_partition_floorplan_grid_p01.png
 
 Grid
 ----
@@ -51,7 +51,7 @@ buffer tree. The flow stops with an error on an unmatched constraint, an
 unconstrained endpoint, an overlapping macro and an unconnected supply pin;
 each was seen once on a planted fault.
 
-.. image:: pictures/cws_partition_place.png
+.. image:: pictures/cws_partition_place_p01.png
 
 Not run: clock tree, hold repair, routing, and sign-off timing with
 parasitics. Hold is before the clock tree.

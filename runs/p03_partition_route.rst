@@ -43,7 +43,7 @@ against 70 ps in p02, and the pin registers still spread 47 ps either side of
 the mean. The 55 ungated registers sit along the 200 um pin edge and share a
 few leaves; that is left for an ECO on the routed database.
 
-.. image:: pictures/cws_partition_route.png
+.. image:: pictures/cws_partition_route_p03.png
 
 Sign-off
 --------
@@ -99,7 +99,7 @@ The project's own checks on this layout:
    * - ``slvt_share.tcl``
      - PASS, 23.2% of the partition's cells
 
-.. image:: pictures/ir_cws_partition_VDD.png
+.. image:: pictures/ir_cws_partition_VDD_p03.png
 
 Open for the next pass: an ECO on this routed database for the two hold
 endpoints, the slow clock leaf and the missing port buffer.

@@ -114,4 +114,4 @@ SS), ``check_floorplan.tcl`` at route passes (8 chains of 487 or 488, all
 (flat timing, scan flush, SLVT over the whole, SRAM power, view timing) were
 not run on it, since no top was built on this partition in this pass.
 
-.. image:: pictures/cws_partition_route.png
+.. image:: pictures/cws_partition_route_p05.png

@@ -29,7 +29,7 @@ rules on the grid alone was clean of width and spacing markers once the cut
 pitch was set (52 ``V6.S`` markers with the default pitch); 342 via-enclosure
 markers (``V7.M8.AUX.2``, ``V6.M7.AUX.2``) remain and are open.
 
-.. image:: pictures/cws_top_floorplan_grid.png
+.. image:: pictures/cws_top_floorplan_grid_t01.png
 
 Placement
 ---------
@@ -68,7 +68,7 @@ next to its partition. The codebook broadcast arrives at the four
 through one inverter and two buffers and no logic. SLVT is 10.2% of 15,995
 cells.
 
-.. image:: pictures/cws_top_place.png
+.. image:: pictures/cws_top_place_t01.png
 
 Open
 ----

@@ -75,7 +75,7 @@ first clock check saw all four partition pins at 89 ps. The 24 nets were
 renamed ``NAME_out`` in ``6_1_fill.odb``, the final report and GDS were
 written again, and ``clock_feed.tcl`` now names them so.
 
-.. image:: pictures/cws_top_route.png
+.. image:: pictures/cws_top_route_t03.png
 
 Sign-off
 --------
@@ -169,7 +169,7 @@ Project checks
    * - ``reset_xsim.py``
      - PASS on the RTL and both synthesised netlists, warm and cold
 
-.. image:: pictures/ir_cws_top_VSS.png
+.. image:: pictures/ir_cws_top_VSS_t03.png
 
 Not finished
 ------------

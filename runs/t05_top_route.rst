@@ -215,7 +215,7 @@ recorded figures. The top's IR maps at 1.25 times peak load from this run
 at ``clk_partition_branch``, within the 3% limit and over the top's 2.0%
 share at that load.
 
-.. image:: pictures/ir_cws_top_VSS.png
+.. image:: pictures/ir_cws_top_VSS_t06.png
    :alt: VSS drop of cws_top at 1.25 times peak load, run t06
 
 The partition clock feed now has a buffer halfway from the branch buffer to

@@ -122,7 +122,14 @@ partition's run ended 22:56, the top's 23:31)::
 
 Layout pictures of this run: ``pictures/cws_partition_route_p12.png`` and
 ``pictures/cws_top_route_t21.png`` (the flow's final images of the closing
-ECOs' databases).
+ECOs' databases). The top's database holds the partitions as abstracts, so
+its image shows them empty. ``pictures/cws_top_gds_t21.png`` and
+``pictures/cws_top_gds_corner_t21.png`` are drawn from the merged GDS by
+``scripts/gds_picture.py`` and show the partitions' cells and wires and the
+SRAMs' outlines in place (integration notes, placement of the partitions).
+The partition's IR maps of this run are
+``pictures/ir_cws_partition_VDD_p12.png`` and
+``pictures/ir_cws_partition_VSS_p12.png``.
 
 .. image:: pictures/cws_top_route_t21.png
    :alt: cws_top after routing and its closing ECO, run t21
