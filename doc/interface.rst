@@ -252,8 +252,23 @@ The APB slave follows the AMBA APB protocol (APB3 signals: no ``pprot`` or
 ``CB_WRITE`` completes once the core has written the row, which takes a few
 ``pclk`` cycles. While ``presetn`` is low ``apb_pready`` is low, so no access
 completes, and an access under way when ``presetn`` falls never completes: the
-master is expected to be reset with the slave and to start afresh. Addresses
-not listed read 0 and ignore writes, without an error.
+master is expected to be reset with the slave and to start afresh.
+
+The APB reset synchroniser holds the slave for two ``pclk`` edges after
+``presetn`` rises. A transfer whose setup phase falls in that time is decoded
+in its access phase once the slave is released, and completes with up to two
+wait states. A transfer set up in the cycle in which ``presetn`` rises has
+``apb_pready`` high in the cycle after the third ``pclk`` edge from the rise,
+so it completes at the fourth edge.
+
+Address bits 1:0 are ignored, so each register answers at all four byte
+addresses of its word. An access to a word that the map does not list
+(0x00C, 0x028 to 0x0FC, and 0x190 to 0xFFC) is refused: it completes with
+``apb_pslverr`` high, reads 0 and changes nothing. It completes in the same
+cycle as an access to a listed register would, also when it is the first
+transfer after ``presetn``. Release 1.2 completed such accesses without an
+error. ``COMMIT`` and ``CB_WRITE`` are listed, so a read of either returns 0
+without an error.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -327,6 +342,8 @@ following cases.
 
    * - access
      - refused when
+   * - read or write of a word that the map does not list
+     - always
    * - write ``RATE[i]``
      - ``COMMIT_PENDING`` is high
    * - write 1 to ``COMMIT`` bit 0

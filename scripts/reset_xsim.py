@@ -60,8 +60,8 @@ def rtl_sources(rtl_dir):
     return found
 
 
-def netlist_sources(rtl_dir, out):
-    netlists = [TOP_NETLIST, PARTITION_NETLIST]
+def netlist_sources(rtl_dir, top_netlist, out):
+    netlists = [top_netlist, PARTITION_NETLIST]
     require(netlists)
     platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     if not os.path.isdir(platform):
@@ -84,6 +84,7 @@ def netlist_sources(rtl_dir, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl-dir", default="rtl", help="RTL folder, relative to the repository")
+    parser.add_argument("--top-netlist", default=TOP_NETLIST, help="synthesised top, relative to the repository")
     parser.add_argument("--designs", nargs="+", choices=["rtl", "netlist"], default=["rtl", "netlist"])
     parser.add_argument("--sequences", nargs="+", choices=["warm", "cold"], default=["warm", "cold"])
     parser.add_argument("--out", default="build/sim_scripts/reset_xsim")
@@ -112,7 +113,7 @@ def check(args):
             sources = rtl_sources(args.rtl_dir)
             defines = ["-DXSIM_RTL"]
         else:
-            sources = netlist_sources(args.rtl_dir, out)
+            sources = netlist_sources(args.rtl_dir, args.top_netlist, out)
             defines = []
         binary = os.path.join(out, "xsim.vvp")
         run(["iverilog", "-g2012", *defines, "-o", binary, "-s", "reset_xsim_tb", *sources, BENCH],
