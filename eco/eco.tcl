@@ -189,16 +189,135 @@ set placed $::env(OBJECTS_DIR)/apb_eco_placed.def
 write_def $placed
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# Route, splice and finish
-# The routing session writes its DEF, whose entries for the ECO's nets are
-# copied into the placed DEF, and the last session reads that, adds the fill
-# and writes the variant's 6_1_fill, once every other net's wiring is seen
-# to be the base's.
+# Route and replay
+# The routing session writes the ECO's wires as commands, which are replayed
+# here into this session's database.
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-set routed $::env(OBJECTS_DIR)/apb_eco_routed.def
-set spliced $::env(OBJECTS_DIR)/apb_eco_spliced.def
+set routed $::env(OBJECTS_DIR)/apb_eco_wires.tcl
 exec env CWS_ECO_PLACED=$placed CWS_ECO_NETS=$names_file CWS_ECO_ROUTED=$routed \
   $openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(CWS_ECO_DIR)/route_held.tcl >@ stdout 2>@ stderr
-exec python3 $::env(CWS_ECO_DIR)/splice_nets.py $placed $routed $names_file $spliced >@ stdout
-exec env CWS_ECO_SPLICED=$spliced CWS_ECO_NETS=$names_file CWS_ECO_BEFORE=$wires_before \
-  $openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(CWS_ECO_DIR)/finish.tcl >@ stdout 2>@ stderr
+
+set encoder [odb::new_dbWireEncoder]
+proc wire_begin {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || $net ni $::eco_nets || [$net getWire] ne "NULL"} {
+    utl::error FLW 993 "$name: not an unrouted ECO net"
+  }
+  set ::junctions [dict create]
+  $::encoder begin [odb::dbWire_create $net]
+}
+proc wire_end {} { $::encoder end }
+proc path {layer type} { $::encoder newPath [[ord::get_db_tech] findLayer $layer] $type }
+proc junction {id layer type} {
+  $::encoder newPath [dict get $::junctions $id] [[ord::get_db_tech] findLayer $layer] $type
+}
+proc point {id x y} { dict set ::junctions $id [$::encoder addPoint $x $y] }
+proc point_ext {id x y ext} { dict set ::junctions $id [$::encoder addPoint $x $y $ext] }
+proc tech_via {id name} { dict set ::junctions $id [$::encoder addTechVia [[ord::get_db_tech] findVia $name]] }
+proc shapes {name found} { dict set ::routed_shapes $name $found }
+proc iterm {inst pin} { $::encoder addITerm [[[ord::get_db_block] findInst $inst] findITerm $pin] }
+proc bterm {name} { $::encoder addBTerm [[ord::get_db_block] findBTerm $name] }
+source $::env(CWS_ECO_DIR)/wires.tcl
+set routed_shapes [dict create]
+source $routed
+set patches 0
+foreach net $eco_nets {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 986 "[$net getName] has no wire after the replay"
+  }
+  set found [dict get $routed_shapes [$net getName]]
+  set replayed [wire_shapes $wire]
+  foreach shape $replayed {
+    if {$shape ni $found} {
+      utl::error FLW 994 "[$net getName]: the replay drew a shape that the router did not: $shape"
+    }
+  }
+  set missing {}
+  foreach shape $found {
+    if {$shape ni $replayed} {
+      lappend missing $shape
+    }
+  }
+  if {![llength $missing]} continue
+  $encoder append $wire
+  foreach shape $missing {
+    lassign $shape layer x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    $encoder newPath [[ord::get_db_tech] findLayer $layer] ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+  }
+  $encoder end
+  incr patches [llength $missing]
+  if {[wire_shapes $wire] ne $found} {
+    utl::error FLW 995 "[$net getName]: the replayed wire differs from the router's"
+  }
+}
+utl::info FLW 996 "wires of [llength $eco_nets] nets replayed, $patches patches added"
+
+# Segment ends of the ECO's nets
+# As in the closing ECOs, a segment hidden inside a longer one on its layer
+# is copied into the wire as a patch, so that the DEF writer keeps its end
+# extension in the GDS. The shared procedure walks every net and would patch
+# the base's nets a second time, so only the ECO's nets are walked here.
+proc keep_segment_ends {nets} {
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  set encoder [odb::new_dbWireEncoder]
+  set patched 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set segments {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {![$shape isVia]} {
+          lappend segments [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    set hidden {}
+    foreach inner $segments {
+      lassign $inner layer x0 y0 x1 y1
+      foreach outer $segments {
+        lassign $outer other u0 v0 u1 v1
+        if {$other ne $layer || $outer in $hidden} continue
+        if {$u0 <= $x0 && $v0 <= $y0 && $u1 >= $x1 && $v1 >= $y1
+            && ($u0 < $x0 || $v0 < $y0) && ($u1 > $x1 || $v1 > $y1)} {
+          lappend hidden $outer
+        }
+      }
+    }
+    if {![llength $hidden]} continue
+    $encoder append $wire
+    foreach segment $hidden {
+      lassign $segment layer x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+    }
+    $encoder end
+    incr patched [llength $hidden]
+  }
+  utl::info FLW 984 "$patched segment ends of the ECO's nets kept as patches"
+}
+keep_segment_ends $eco_nets
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Wires of every other net as they were in the base, clock and scan nets included
+set after $::env(OBJECTS_DIR)/apb_eco_after.def
+write_def $after
+exec python3 $::env(CWS_ECO_DIR)/compare_wires.py $wires_before $after $names_file >@ stdout
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,46 +1,7 @@
 # Functional ECO of cws_top: its nets routed with every other net held, in a
-# session of its own read from the placed DEF, written as a DEF
+# session of its own read from the placed DEF
 
-# Each net but those named, and the supplies, becomes special, with its wire
-# copied into a special wire. The router keeps those as fixed shapes but does
-# not keep the nets' own wires, so only the ECO's nets are taken from this
-# session's DEF. The flow's routing guides go, since the router stops on a
-# guide of a special net (DRT-0218).
-proc hold_nets {free} {
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set piece [odb::new_dbWirePathShape]
-  set held {}
-  set shapes 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || $net in $free} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set copy [odb::dbSWire_create $net ROUTED]
-      $paths begin $wire
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-          set shape [$piece cget -shape]
-          if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
-            odb::dbSBox_create $copy $via {*}[$shape getViaXY] NONE
-          } else {
-            odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-          }
-          incr shapes
-        }
-      }
-    }
-    $net clearGuides
-    $net setSpecial
-    lappend held $net
-  }
-  utl::info FLW 987 "[llength $held] nets held, $shapes shapes copied"
-  return $held
-}
+source $::env(CWS_ECO_DIR)/wires.tcl
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -74,4 +35,47 @@ foreach net $eco_nets {
     utl::error FLW 986 "[$net getName] has no wire after the ECO's detailed route"
   }
 }
-write_def $::env(CWS_ECO_ROUTED)
+
+# The wires of the ECO's nets, as commands that eco.tcl replays
+# Patches (the router's rectangles) cannot be read from a wire in Tcl, so
+# each net's shapes are written too, and those that the replay lacks are
+# added to it as patches.
+# The router's own session is read from a DEF, which keeps no module
+# hierarchy, and the flow's later steps read parasitics by hierarchical
+# names, so the variant is written from the base's database instead.
+set decoder [odb::new_dbWireDecoder]
+set out [open $::env(CWS_ECO_ROUTED) w]
+foreach net $eco_nets {
+  puts $out [list wire_begin [$net getName]]
+  $decoder begin [$net getWire]
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    switch -- $op \
+      $::odb::dbWireDecoder_PATH {
+        set line [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $::odb::dbWireDecoder_JUNCTION {
+        set line [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $::odb::dbWireDecoder_POINT {
+        set line [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
+      } $::odb::dbWireDecoder_POINT_EXT {
+        set line [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+      } $::odb::dbWireDecoder_TECH_VIA {
+        set line [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+      } $::odb::dbWireDecoder_RECT {
+        continue
+      } $::odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        set line [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      } $::odb::dbWireDecoder_BTERM {
+        set line [list bterm [[$decoder getBTerm] getName]]
+      } default {
+        utl::error FLW 991 "[$net getName]: wire code $op is not replayed"
+      }
+    puts $out $line
+  }
+  puts $out wire_end
+  puts $out [list shapes [$net getName] [wire_shapes [$net getWire]]]
+}
+close $out
+utl::info FLW 992 "wires of [llength $eco_nets] nets written to $::env(CWS_ECO_ROUTED)"
