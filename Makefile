@@ -15,6 +15,7 @@ TOP_FINAL := build/flow_top/results/asap7/cws_top/eco
 TOP_RELEASE := build/flow_top/results/asap7/cws_top/apb_eco
 ECO_SYNTH := build/flow_apb_eco/results/asap7/cws_top/base/1_2_yosys.v
 ECO_RTL := build/apb_eco/src/rtl
+ECO_TB := build/apb_eco/src/tb
 ECO_FLOW := $(MAKE) -j1 -C flow -f Makefile -f ../eco/eco.mk
 
 .PHONY: all ci test test-function test-lanes test-flow model cases cases-check signoff-function lanes flow-partition flow-top \
@@ -222,7 +223,7 @@ views:
 CHECKED_TOP ?= $(TOP_RELEASE)
 CHECKS_LAYOUT := \
   "$(PYTHON) scripts/scan_shift.py --top-netlist $(CHECKED_TOP)/6_final.v" \
-  "$(PYTHON) scripts/reset_xsim.py --rtl-dir $(ECO_RTL) --top-netlist $(ECO_SYNTH)" \
+  "$(PYTHON) scripts/reset_xsim.py --rtl-dir $(ECO_RTL) --top-netlist $(ECO_SYNTH) --bench $(ECO_TB)/reset_xsim_tb.sv" \
   "$(PYTHON) scripts/result_latency.py --rtl-dir $(ECO_RTL)" \
   "env TOP_NETLIST=$(CHECKED_TOP)/6_final.v TOP_SPEF=$(CHECKED_TOP)/6_final.spef scripts/flat_timing.sh" \
   "env TOP_NETLIST=$(CHECKED_TOP)/6_final.v TOP_SPEF=$(CHECKED_TOP)/6_final.spef scripts/view_timing.sh" \

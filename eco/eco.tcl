@@ -39,37 +39,46 @@ proc pin_net {inst pin} { return [[[db_inst $inst] findITerm $pin] getNet] }
 set wires_before $::env(OBJECTS_DIR)/apb_eco_before.def
 write_def $wires_before
 
-# Sources of the patch
-# The word offset comes from apb_paddr[11:2]. Each bit is taken from the net
-# of its input buffer tree (buffers only) that has a pin nearest the flops
-# that the ECO changes, so that the new wires stay short.
+# The patch
+# No tool computes a functional patch, so eco/cone_patch.py takes the fan-in
+# cone of every register whose next state the patched synthesis changes
+# (pslverr_o and write_q, which share the refusal term), cut wherever one of
+# its nets computes what a net of this database already does, and writes the
+# rest as commands. A first version built the decode by hand at the two
+# registers' inputs. It passed the bench on both netlists, but in states of the
+# one-hot APB state register that no run reaches (two state bits set) it
+# disagreed with the patched synthesis, and equivalence failed on both
+# registers. The old cones' gates that then drive nothing are taken out.
 set pslverr_flop {u_apb_regs/pslverr_o$_SDFFE_PN0P_}
 set write_flop {u_apb_regs/write_q$_SDFFE_PN0P_}
-set pready_flop {u_apb_regs/pready_o$_SDFFE_PN0P_}
-set idle_flop {u_apb_regs/state_q[0]$_DFF_P_}
 lassign [[db_inst $pslverr_flop] getLocation] x0 y0
 lassign [[db_inst $write_flop] getLocation] x1 y1
 set target_x [expr {($x0 + $x1) / 2}]
 set target_y [expr {($y0 + $y1) / 2}]
 
-proc nearest_copy {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set best ""
-  set best_distance 0
+set cone_file $::env(OBJECTS_DIR)/apb_eco_cone.tcl
+exec python3 $::env(CWS_ECO_DIR)/cone_patch.py --patched $::env(CWS_ECO_SYNTH) --routed $base/6_final.v \
+  --module cws_apb_regs --instance u_apb_regs --liberty $::env(PLATFORM_DIR)/lib/NLDM --out $cone_file >@ stdout
+
+# A net of the base that the patch reads is taken from its buffer tree, at
+# the copy with a pin nearest the two flops, so that the new wires stay short.
+proc nearest_copy {net} {
+  set best $net
+  set best_distance -1
   set queue [list $net]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend queue [[$inst findITerm Y] getNet]
         continue
       }
-      if {![$iterm isInputSignal]} continue
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $::target_x) + abs($y - $::target_y)}]
-      if {$best eq "" || $distance < $best_distance} {
+      if {$best_distance < 0 || $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
@@ -78,89 +87,126 @@ proc nearest_copy {port} {
   return $best
 }
 
-set word {}
-foreach bit {2 3 4 5 6 7 8 9 10 11} {
-  lappend word [nearest_copy "apb_paddr\[$bit\]"]
-}
-set psel [nearest_copy apb_psel]
-lassign $word w0 w1 w2 w3 w4 w5 w6 w7 w8 w9
-
-# The idle state is state_q[0] (one-hot), as in the base's own decode of a
-# setup phase. The reset comes from pready's next state, which in the setup
-# phase of a plain access is high exactly when the slave is out of reset.
-set idle_n [pin_net $idle_flop QN]
-set pready_next [pin_net $pready_flop D]
-set pslverr_old [pin_net $pslverr_flop D]
-set write_old [pin_net $write_flop D]
-foreach {name net} [list psel $psel idle_n $idle_n pready_next $pready_next \
-    pslverr_next $pslverr_old write_next $write_old] {
-  utl::info FLW 981 "$name: [$net getName]"
-}
-foreach bit {2 3 4 5 6 7 8 9 10 11} net $word {
-  utl::info FLW 981 "apb_paddr\[$bit\]: [$net getName]"
-}
-
-# Fillers out
-remove_fillers
-
-# The patch
-# mapped = is_rate || (word <= 9 && word != 3)
-#   is_rate = !w9 !w8 !w7 w6 (!w5 || !(w4 | w3 | w2))
-#   low     = !w6 !w5 !w4 !(w3 (w2 | w1)) !(!w3 !w2 w1 w0)
-# refused = idle && psel && !mapped && pready's next state
-# pslverr_o takes refused into its next state, and write_q loses it.
 set added {}
-set made_nets {}
-proc gate {master name inputs} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster ${master}_ASAP7_75t_R] u_apb_regs/unmapped_$name]
-  foreach {pin net} $inputs {
-    [$inst findITerm $pin] connect $net
+set touched {}
+proc cone_net {source} {
+  lassign $source kind ref
+  set block [ord::get_db_block]
+  if {$kind eq "new"} {
+    set name u_apb_regs/unmapped_eco$ref
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+    }
+    return $net
   }
-  set out [odb::dbNet_create [ord::get_db_block] u_apb_regs/unmapped_${name}_y]
-  [$inst findITerm Y] connect $out
-  $inst setLocation $::target_x $::target_y
-  $inst setPlacementStatus PLACED
-  lappend ::added $inst
-  lappend ::made_nets $out
-  return $out
+  set net [$block findNet $ref]
+  if {$net eq "NULL"} {
+    utl::error FLW 997 "the patch reads $ref, which the database does not have"
+  }
+  set copy [nearest_copy $net]
+  lappend ::touched $copy
+  return $copy
 }
+proc cone_gate {master name pins} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] \
+    u_apb_regs/unmapped_eco[string range $name [string length u_apb_regs/] end]]
+  foreach {pin source} $pins {
+    set net [cone_net $source]
+    [$cell findITerm $pin] connect $net
+    lappend ::touched $net
+  }
+  $cell setLocation $::target_x $::target_y
+  $cell setPlacementStatus PLACED
+  lappend ::added $cell
+}
+proc cone_register {flop net} {
+  set pin [[db_inst $flop] findITerm D]
+  lappend ::touched [$pin getNet]
+  $pin disconnect
+  $pin connect [cone_net [list new $net]]
+}
+source $cone_file
 
-set high [gate OR3x1 high [list A $w9 B $w8 C $w7]]
-set middle [gate OR3x1 middle [list A $w4 B $w3 C $w2]]
-set rate_tail [gate NAND2x1 rate_tail [list A $w5 B $middle]]
-set rate [gate AND2x2 rate [list A $w6 B $rate_tail]]
-set not_upper [gate OAI21x1 not_upper [list A1 $w2 A2 $w1 B $w3]]
-set clear_32 [gate NOR2x1 clear_32 [list A $w3 B $w2]]
-set not_three [gate NAND3x1 not_three [list A $clear_32 B $w1 C $w0]]
-set clear_654 [gate NOR3x1 clear_654 [list A $w6 B $w5 C $w4]]
-set low [gate AND3x1 low [list A $clear_654 B $not_upper C $not_three]]
-set neither [gate NOR2x1 neither [list A $rate B $low]]
-set mapped [gate NOR2x1 mapped [list A $high B $neither]]
-set no_access [gate NAND2x1 no_access [list A $psel B $pready_next]]
-set refused [gate NOR3x1 refused [list A $idle_n B $mapped C $no_access]]
-set refused_n [gate INVx1 refused_n [list A $refused]]
-
-set pslverr_next [gate OR2x2 pslverr [list A $pslverr_old B $refused]]
-[[db_inst $pslverr_flop] findITerm D] disconnect
-[[db_inst $pslverr_flop] findITerm D] connect $pslverr_next
-set write_next [gate AND2x2 write [list A $write_old B $refused_n]]
-[[db_inst $write_flop] findITerm D] disconnect
-[[db_inst $write_flop] findITerm D] connect $write_next
+# Dead gates of the old cones
+# A gate whose output drives nothing any more goes, and so does its output
+# net, back through its inputs while that leaves another gate without a load.
+set removed {}
+set removed_nets {}
+set destroyed {}
+set queue [lsort -unique $touched]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {$net in $destroyed || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq "" || $driver in $added || [[$driver getMaster] isSequential]} continue
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {$input eq "NULL" || [$input getSigType] in {POWER GROUND}} continue
+    $iterm disconnect
+    if {$input ne $net} {
+      lappend queue $input
+      lappend touched $input
+    }
+  }
+  lappend removed [$driver getName]
+  lappend removed_nets [$net getName]
+  utl::info FLW 998 "[$driver getName] ([[$driver getMaster] getName]) drives nothing and is removed with [$net getName]"
+  odb::dbInst_destroy $driver
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbNet_destroy $net
+  lappend destroyed $net
+}
 global_connect
 
 # The nets that the ECO routes: those it made and those that gained or lost a pin
-set eco_nets [concat $made_nets $word [list $psel $idle_n $pready_next $pslverr_old $write_old]]
+set eco_nets {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend eco_nets $net
+    }
+  }
+}
+foreach net $touched {
+  if {$net ni $destroyed} {
+    lappend eco_nets $net
+  }
+}
 set eco_nets [lsort -unique $eco_nets]
 set eco_names [lsort [lmap net $eco_nets {$net getName}]]
-utl::info FLW 982 "[llength $added] cells added, [llength $eco_nets] nets to route"
+utl::info FLW 982 "[llength $added] cells added, [llength $removed] removed, [llength $eco_nets] nets to route"
+set handle [open $::env(OBJECTS_DIR)/apb_eco_removed.txt w]
+puts $handle [join [concat $removed $removed_nets] "\n"]
+close $handle
 
 # Placement
-# Nearest free sites to the two flops, within 12 um across and 8 um up or
-# down, whose M1 and M2 no other net uses: every other net keeps its wires,
+# Nearest free sites to the two flops, within 30 um across and 24 um up or
+# down, whose M1 and M2 no other net uses once the ECO's own nets have lost
+# their wires: every other net keeps its wires,
 # and in the first trial the detailed placer's sites, under other nets' M2,
 # left 11 shorts at the new cells' pins that no router pass removed.
+remove_fillers
+foreach net $eco_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 source $::env(CWS_ECO_DIR)/place_clear.tcl
-place_clear $added $target_x $target_y 12000 8000
+place_clear $added $target_x $target_y 30000 24000
 check_placement -verbose
 foreach inst $added {
   lassign [$inst getLocation] x y
@@ -176,11 +222,6 @@ foreach inst $added {
 # are therefore routed in a session of their own, read from the placed DEF,
 # in which every other signal net is held as a special net (a session read
 # from the database stopped with a double free after the route).
-foreach net $eco_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 set names_file $::env(OBJECTS_DIR)/apb_eco_nets.txt
 set handle [open $names_file w]
 puts $handle [join $eco_names "\n"]
@@ -318,6 +359,11 @@ check_placement -verbose
 # Wires of every other net as they were in the base, clock and scan nets included
 set after $::env(OBJECTS_DIR)/apb_eco_after.def
 write_def $after
-exec python3 $::env(CWS_ECO_DIR)/compare_wires.py $wires_before $after $names_file >@ stdout
+# the nets that the ECO routes or removes may differ
+set allowed_file $::env(OBJECTS_DIR)/apb_eco_allowed.txt
+set handle [open $allowed_file w]
+puts $handle [join [concat $eco_names $removed_nets] "\n"]
+close $handle
+exec python3 $::env(CWS_ECO_DIR)/compare_wires.py $wires_before $after $allowed_file >@ stdout
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

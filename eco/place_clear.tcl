@@ -14,9 +14,33 @@ proc place_clear {cells target_x target_y window_x window_y} {
   set y1 [expr {$target_y + $window_y}]
   set pad [expr {$::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)}]
 
+  # rows in the window, each with the spans that cells and wires take
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] rx ry
+    set height [[$row getSite] getHeight]
+    if {$ry + $height <= $y0 || $ry >= $y1} continue
+    set site_width [[$row getSite] getWidth]
+    set count [$row getSiteCount]
+    if {$rx + $count * $site_width <= $x0 || $rx >= $x1} continue
+    lappend rows [dict create x $rx y $ry site $site_width height $height count $count \
+      orient [$row getOrient] taken {}]
+  }
+  proc take {rows_name y_low y_high x_low x_high} {
+    upvar $rows_name rows
+    set index 0
+    foreach row $rows {
+      set ry [dict get $row y]
+      if {$y_low < $ry + [dict get $row height] - 9 && $y_high > $ry + 9} {
+        dict lappend row taken [list $x_low $x_high]
+        lset rows $index $row
+      }
+      incr index
+    }
+  }
+
   # wires in the window
   set lower {M1 M2}
-  set shapes {}
   set paths [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set piece [odb::new_dbWirePathShape]
@@ -47,72 +71,64 @@ proc place_clear {cells target_x target_y window_x window_y} {
         foreach box $found {
           lassign $box u0 v0 u1 v1
           if {$u1 <= $x0 || $u0 >= $x1 || $v1 <= $y0 || $v0 >= $y1} continue
-          lappend shapes $box
+          take rows $v0 $v1 $u0 $u1
         }
       }
     }
   }
 
-  # cells in the window
-  set taken {}
+  # cells in the window, with the padding
+  set margin [expr {$pad * [dict get [lindex $rows 0] site]}]
   foreach inst [$block getInsts] {
     if {$inst in $cells} continue
     set box [$inst getBBox]
     if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-
-  set rows {}
-  foreach row [$block getRows] {
-    lassign [$row getOrigin] rx ry
-    if {$ry < $y0 || $ry > $y1} continue
-    set site [$row getSite]
-    lappend rows [list $rx $ry [$site getWidth] [$site getHeight] [$row getSiteCount] [$row getOrient]]
+    take rows [expr {[$box yMin] + 10}] [expr {[$box yMax] - 10}] \
+      [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]
   }
 
   foreach inst $cells {
-    set master [$inst getMaster]
-    set width [$master getWidth]
+    set width [[$inst getMaster] getWidth]
     set best {}
+    set index 0
     foreach row $rows {
-      lassign $row rx ry site_width height count orient
-      set first [expr {max(0, ($x0 - $rx) / $site_width)}]
-      set last [expr {min($count, ($x1 - $rx) / $site_width) - $width / $site_width}]
-      for {set index $first} {$index <= $last} {incr index} {
-        set x [expr {$rx + $index * $site_width}]
-        set distance [expr {abs($x + $width / 2 - $target_x) + abs($ry + $height / 2 - $target_y)}]
-        if {[llength $best] && $distance >= [lindex $best 0]} continue
-        set left [expr {$x - $pad * $site_width}]
-        set right [expr {$x + $width + $pad * $site_width}]
-        if {$left < $rx || $right > $rx + $count * $site_width} continue
-        set clear 1
-        foreach box $taken {
-          lassign $box u0 v0 u1 v1
-          if {$u0 < $right && $u1 > $left && $v0 < $ry + $height && $v1 > $ry} {
-            set clear 0
-            break
-          }
+      dict with row {}
+      set left_end [expr {max($x, $x0)}]
+      set right_end [expr {min($x + $count * $site, $x1)}]
+      # free spans of the row between the taken ones
+      set start $left_end
+      foreach span [lsort -integer -index 0 $taken] {
+        lassign $span low high
+        if {$low > $start} {
+          lappend free [list $start [expr {min($low, $right_end)}]]
         }
-        if {!$clear} continue
-        foreach box $shapes {
-          lassign $box u0 v0 u1 v1
-          if {$u0 < $x + $width && $u1 > $x && $v0 < $ry + $height - 9 && $v1 > $ry + 9} {
-            set clear 0
-            break
-          }
-        }
-        if {$clear} {
-          set best [list $distance $x $ry $orient $width $height]
+        set start [expr {max($start, $high)}]
+      }
+      lappend free [list $start $right_end]
+      foreach span $free {
+        lassign $span low high
+        # first site at or after low, last start that fits before high
+        set first [expr {$x + (($low - $x + $site - 1) / $site) * $site}]
+        set last [expr {$x + (($high - $width - $x) / $site) * $site}]
+        if {$last < $first} continue
+        set wanted [expr {$target_x - $width / 2}]
+        set at [expr {$x + (($wanted - $x) / $site) * $site}]
+        set at [expr {min(max($at, $first), $last)}]
+        set distance [expr {abs($at + $width / 2 - $target_x) + abs($y + $height / 2 - $target_y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $at $y $orient $index $width $height]
         }
       }
+      unset free
+      incr index
     }
     if {![llength $best]} {
-      utl::error FLW 989 "no free site clear of other wires for [$inst getName] within the window"
+      utl::error FLW 989 "no free site clear of other wires for [$inst getName] ([[$inst getMaster] getName] is $width wide) within the window of [llength $rows] rows"
     }
-    lassign $best distance x y orient width height
+    lassign $best distance at y orient index width height
     $inst setOrient $orient
-    $inst setLocation $x $y
+    $inst setLocation $at $y
     $inst setPlacementStatus PLACED
-    lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    take rows [expr {$y + 10}] [expr {$y + $height - 10}] [expr {$at - $margin}] [expr {$at + $width + $margin}]
   }
 }

@@ -85,6 +85,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl-dir", default="rtl", help="RTL folder, relative to the repository")
     parser.add_argument("--top-netlist", default=TOP_NETLIST, help="synthesised top, relative to the repository")
+    parser.add_argument("--bench", default=BENCH, help="the reset bench, relative to the repository")
     parser.add_argument("--designs", nargs="+", choices=["rtl", "netlist"], default=["rtl", "netlist"])
     parser.add_argument("--sequences", nargs="+", choices=["warm", "cold"], default=["warm", "cold"])
     parser.add_argument("--out", default="build/sim_scripts/reset_xsim")
@@ -116,7 +117,7 @@ def check(args):
             sources = netlist_sources(args.rtl_dir, args.top_netlist, out)
             defines = []
         binary = os.path.join(out, "xsim.vvp")
-        run(["iverilog", "-g2012", *defines, "-o", binary, "-s", "reset_xsim_tb", *sources, BENCH],
+        run(["iverilog", "-g2012", *defines, "-o", binary, "-s", "reset_xsim_tb", *sources, args.bench],
             os.path.join(out, "compile.log"), args.timeout)
 
         for sequence in args.sequences:
