@@ -6,7 +6,9 @@ reviewers who had no part in it and worked concrete cases through it. A second
 reading of the plan later added R-14 and R-15, and the four-state reset
 simulation of the implementation added R-16. The input register that the
 top's first routed timing called for (R-17) changed the architecture, so the
-changed plan was reviewed the same way, which added R-18 and R-19. Each row below is a fault that
+changed plan was reviewed the same way, which added R-18 and R-19. The
+functional ECO after release 1.2, which refuses unmapped APB offsets, was
+reviewed the same way before it was written, which added R-20 to R-24. Each row below is a fault that
 was shown with a failing case, the fix taken into the plan and the
 specification, and the bench run or implementation run that shows it fixed.
 Bench runs are named by their plusarg (``+test=NAME``).
@@ -205,6 +207,73 @@ Bench runs are named by their plusarg (``+test=NAME``).
        register, and the waiting beat is stated.
      - ``reset_apb`` and ``codebook``: a beat waits while the core is stopped
        and is taken once ``ENABLE`` is high again
+   * - R-20
+     - high
+     - With the functional ECO in a flow variant of its own, ``make release``
+       still built the views and ran the layout checks (scan shift, flat
+       timing, view timing, clock tree, broadcast, SLVT, floorplan) on the
+       closing ECO's variant, and the four-state reset on the base
+       synthesis, so release 1.3 would have handed off and checked release
+       1.2's top.
+     - The views, the project's layout checks and the four-state reset read
+       the functional ECO's variant and the synthesis and RTL of the patched
+       sources (``TOP_RELEASE``, ``CHECKED_TOP``, ``ECO_SYNTH`` and
+       ``ECO_RTL`` in the Makefile). The base's flow scripts are unchanged.
+     - the views and the project's checks of run t22, whose command lines
+       in their logs name the database or netlist each one read
+   * - R-21
+     - high
+     - The shared detailed-route retry destroys every net of an instance
+       whose pin has no access point (DRT-1231, seen on an APB register's
+       ``SI`` pin in run t07), so clock, scan-enable and data nets that the
+       ECO never touched would be routed again, and ``frozen``'s clock-tree
+       item compares cells, not wires. The top has 9.3 ps of setup and
+       6.8 ps of hold slack to lose.
+     - The ECO routes its own nets in a session of its own, with every
+       other signal net held as a special net, in one detailed route with no
+       retry (``eco/route_held.tcl``). The stage compares every other net's
+       wiring in DEF before and after and fails on any difference.
+       ``[frozen]`` keeps the wires of every signal layer, with ``except``
+       naming only the ECO's nets and the gates it removes, and
+       ``nets_rerouted`` has a target from the measured run.
+     - the ECO stage's wire comparison and the ECO's sign-off run,
+       ``frozen`` passing on layers M1 to M7 and V1 to V6 (run t22)
+   * - R-22
+     - medium
+     - ``frozen`` counts neither a removed filler nor an in-place swap as a
+       change and fails an ``except`` that matches nothing, so listing them
+       there fails the check.
+     - ``except`` lists only the ECO's own nets and the 8 gates of the old
+       cones that it removes, with their nets, by the names that the stage
+       prints. It moves no cell of the base.
+     - the ECO's sign-off run, ``frozen`` passing (run t22)
+   * - R-23
+     - medium
+     - An unmapped access in the first transfer after ``presetn`` completes
+       two cycles later than "in its first access cycle", because the reset
+       synchroniser holds the slave and it decodes in the access phase. A
+       bench written from that sentence fails on RTL and netlist.
+     - The interface gives the wait states of any transfer set up while the
+       synchroniser holds the slave, and a refused access completes like a
+       plain one. The bench checks ``apb_pslverr`` and ``apb_prdata`` in the
+       cycle in which ``apb_pready`` is high.
+     - ``reset_apb`` on the patched sources, RTL and both netlists: unmapped
+       reads and writes as the first transfer set up 0, 1 and 2 cycles after
+       ``presetn`` rises, each completing in the cycles that a ``CTRL`` read
+       takes there
+   * - R-24
+     - low
+     - The refusal term feeds both ``pslverr_o`` and ``write_q``, so an ECO
+       that patches only ``pslverr_o`` fails ``equiv``'s registers item. A
+       synthesis of the patched RTL written where the base's is would make
+       make rebuild the base from the patched RTL.
+     - The ECO copies the patched synthesis's next-state cone of every
+       register whose next state differs, found by simulation: both
+       registers. The patched RTL is synthesised in a work tree of its own
+       (``build/flow_apb_eco``). The range edges are tested with nonzero bits
+       1:0 (0x00F, 0x027, 0x18F, 0x190).
+     - ``equiv`` on the ECO (run t22), and the base top's sign-off run
+       beside it, whose record check holds the rebuilt base to t21's figures
 
 The latency table was also checked in the review: counted from the bank read
 the last result beat leaves at edge 15, and from the codebook read one edge

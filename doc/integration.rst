@@ -7,6 +7,15 @@ an SDC for each mode. It contains four copies of the hardened partition
 the chip can be timed flat. Ports, registers and the stream formats are in
 :doc:`interface`; the behaviour behind them is in :doc:`specification`.
 
+From release 1.3 the top is a functional ECO of release 1.2's routed top, in
+which an APB access to a word that the register map does not list is refused
+with ``apb_pslverr``. Its views are written from the ECO's database (flow
+variant ``apb_eco``). Its ports, pins, outline, placement, clock tree and
+every wire outside the APB registers' 73 changed nets are release 1.2's, so
+the figures below that were measured on release 1.2's top hold for it unless
+the run record of the ECO (run t22) gives another. The partition is release
+1.2's.
+
 Clocks and resets
 -----------------
 

@@ -3,10 +3,11 @@
 
 Every register of the module whose next state in the patched synthesis differs
 from the one in the routed netlist gets the patched synthesis's fan-in cone,
-cut wherever a net of the cone computes the same function as a net that the
-routed netlist already has. Functions are compared by simulating both netlists
-on the same random values of the registers and ports; equivalence checking
-proves the result afterwards.
+cut wherever a net of the cone computes the same function of the same
+registers and ports as a net that the routed netlist already has. Functions
+are compared by simulating both netlists on the same random values of the
+registers and ports, so a match is not a proof: equivalence checking proves
+the result afterwards.
 """
 import argparse
 import glob
@@ -17,6 +18,7 @@ import re
 import sys
 
 VECTORS = 16384
+ANONYMOUS = re.compile(r"_\d+_|net\d+")
 
 
 def liberty_functions(folder):
@@ -114,6 +116,32 @@ class Netlist:
             stack.pop()
         return self.values[net]
 
+    def support(self, net):
+        """Leaf keys that a net depends on."""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            key = self.leaf_key(current)
+            if key is not None:
+                self.supports[current] = frozenset([key])
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            master, pins = self.cells[name]
+            inputs = [pins[p] for p in sorted(set(re.findall(r"[A-Za-z_]\w*", self.functions[master][pin]))) if p in pins]
+            waiting = [n for n in inputs if n not in self.supports]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            self.supports[current] = frozenset().union(*(self.supports[n] for n in inputs))
+            stack.pop()
+        return self.supports[net]
+
     def leaf_key(self, net):
         if net in ("1'h0", "1'b0"):
             return "const0"
@@ -159,6 +187,10 @@ def main():
             if patched.is_register(name):
                 return "register:" + prefix + name
             return "wire:" + prefix + net
+        # A net that synthesis numbered has another meaning in the routed
+        # netlist under the same name, so it matches nothing there.
+        if ANONYMOUS.fullmatch(net):
+            return "anonymous:" + net
         base, _, bit = net.partition("[")
         if base in ports:
             target = ports[base].strip()
@@ -204,12 +236,16 @@ def main():
         raise SystemExit("cone_patch: no register of the module changes")
 
     # routed nets by function, the module's own first
+    # A net is only taken for another whose function it matches on every
+    # vector and which depends on the same registers and ports: a function
+    # that is true on few vectors (a word_q compare, say) would otherwise
+    # match any other rare one.
     known = {}
     for net in sorted(set(routed.driver) | set(routed.loads), key=lambda n: (not n.startswith(prefix), n)):
         name = routed.driver.get(net, ("",))[0]
         if name.startswith(prefix) or routed.leaf_key(net) is not None:
             try:
-                known.setdefault(routed.value(net, leaves), net)
+                known.setdefault((routed.value(net, leaves), routed.support(net)), net)
             except KeyError:
                 continue
     old_inputs = {routed.cells[prefix + name][1]["D"] for name in changed}
@@ -221,7 +257,7 @@ def main():
         if net in sources:
             return sources[net]
         value = patched.value(net, leaves)
-        reuse = known.get(value)
+        reuse = known.get((value, patched.support(net)))
         key = patched.leaf_key(net)
         if reuse is not None and reuse not in old_inputs:
             sources[net] = ("net", reuse)

@@ -43,8 +43,8 @@ write_def $wires_before
 # No tool computes a functional patch, so eco/cone_patch.py takes the fan-in
 # cone of every register whose next state the patched synthesis changes
 # (pslverr_o and write_q, which share the refusal term), cut wherever one of
-# its nets computes what a net of this database already does, and writes the
-# rest as commands. A first version built the decode by hand at the two
+# its nets computes what a net of this database already does from the same
+# registers and ports, and writes the rest as commands. A first version built the decode by hand at the two
 # registers' inputs. It passed the bench on both netlists, but in states of the
 # one-hot APB state register that no run reaches (two state bits set) it
 # disagreed with the patched synthesis, and equivalence failed on both

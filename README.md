@@ -10,9 +10,55 @@ partition, `cws_partition`, each with 16 blend lanes and six 64x256 SRAMs; the
 top holds the stream distributor, the batch sequencer, the wedge codebook in
 three 256x128 SRAMs, the result collector and the APB registers.
 
-![cws_top after routing and its closing ECO, run t21 (make release at 4af1bd1), signed off in the same run](runs/pictures/cws_top_route_t21.png)
+![cws_top after its functional ECO, run t22 (the APB registers' 28 new gates beside release 1.2's layout)](runs/pictures/cws_top_route_t22.png)
 
-## Sign-off
+## Release 1.3: unmapped APB words refused
+
+In release 1.2 an APB read or write of a word that the register map does
+not list (0x00C, 0x028 to 0x0FC, 0x190 to 0xFFC) completed without an error,
+so a driver that used a wrong offset was never told. In release 1.3 such an
+access completes with `apb_pslverr` high, reads 0 and changes nothing, with
+the same timing as a plain access (interface, APB registers). Only
+`cws_apb_regs` changes, and no register is added.
+
+The change is a functional ECO on release 1.2's routed top, so that the
+released layout stays as it was signed off:
+
+- The released RTL, bench and flow scripts are unchanged, and `make` still
+  rebuilds release 1.2's databases. The RTL, model and bench changes are
+  `eco/apb_unmapped.patch`, which `make` applies to a copy of the sources
+  (`build/apb_eco/src`). That copy is synthesised in a work tree of its own
+  (`build/flow_apb_eco`), as the reference of equivalence only.
+- The stage (`eco/eco.tcl`, flow variant `apb_eco`, 8 threads) starts from
+  the final database of the top's closing ECO. `eco/cone_patch.py` finds
+  the registers whose next state the patched synthesis changes
+  (`pslverr_o` and `write_q`, which share the refusal term) and copies their
+  fan-in cones, cut wherever a routed net already computes the same
+  function of the same registers and ports (found by simulation on random
+  values, and proved afterwards by `equiv`). The old cones' gates that then
+  drive nothing are removed.
+- The new cells take free sites beside the APB registers that no other
+  net's M1 or M2 crosses. The ECO's nets are routed in a session of their
+  own in which every other signal net is held as a special net, and their
+  wires are replayed into the base's database. The stage writes every net's
+  wiring before and after and fails if any other net's differs, and it has no
+  router retry.
+- Its sign-off configuration (`signoff/cws_top_apb_eco.toml`, name
+  `cws_top-apb_eco`) includes the same locked `cws_top` limits and a
+  `[frozen]` table that starts from the base database and keeps placement,
+  clock tree, pins, pin order, outline and the wires of M1 to M7 and V1 to
+  V6, with `except` naming only the ECO's nets and the gates that it
+  removes. `equiv` reads the patched synthesis, `rtl` the patched RTL, and
+  the patched bench runs on both netlists.
+- The views, the project's layout checks and the four-state reset simulation
+  read the ECO's variant and the patched sources. Release 1.2's top is
+  signed off again beside it, without `--record`, so that its record check
+  holds the rebuilt base to t21's figures. CI runs the function sign-off of
+  the patched sources as well as the released ones.
+
+ECOSTATUS
+
+## Release 1.2 sign-off
 
 `make release` at commit `4af1bd1`, in a fresh clone with an empty build
 folder, built both levels from the sources to GDS and signed them off in
