@@ -39,12 +39,20 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("allowed", help="file with one net name a line that may change")
+    parser.add_argument("--only", action="store_true",
+                        help="compare only the nets of the file, each of which must be the same in both")
     args = parser.parse_args()
 
     before = nets(args.before)
     after = nets(args.after)
     with open(args.allowed) as handle:
         allowed = {line.strip().replace("\\", "") for line in handle if line.strip()}
+    if args.only:
+        differ = sorted(name for name in allowed if before.get(name) is None or before.get(name) != after.get(name))
+        print(f"compare_wires: {len(allowed) - len(differ)} of {len(allowed)} nets the same in both")
+        for name in differ[:50]:
+            print(f"compare_wires: wiring differs: {name}")
+        return 1 if differ else 0
 
     moved = sorted(name for name in before if name not in allowed and after.get(name) != before[name])
     added = sorted(name for name in after if name not in before and name not in allowed)

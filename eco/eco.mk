@@ -45,7 +45,7 @@ $(ECO_SYNTH): $(ECO_SRC)/patch.ok $(TOP_SDC) cws_top/synth.mk cws_top/synth_cano
 # report and GDS merge then run on its 6_1_fill, with the partition's GDS
 # merged as in the base.
 $(APB_ECO)/6_1_fill.odb: $(TOP_ECO)/6_final.gds $(ECO_SYNTH) \
-    $(addprefix $(ECO_DIR)/,eco.tcl cone_patch.py place_clear.tcl route_held.tcl wires.tcl compare_wires.py)
+    $(addprefix $(ECO_DIR)/,eco.tcl cone_patch.py place_clear.tcl route_held.tcl wires.tcl def_wires.py compare_wires.py)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/cws_top/config.mk \
 	  WORK_HOME=$(TOP_WORK) NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=apb_eco \
 	  run RUN_SCRIPT=$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_apb_eco \

@@ -231,12 +231,15 @@ write_def $placed
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Route and replay
-# The routing session writes the ECO's wires as commands, which are replayed
-# here into this session's database.
+# The routing session writes its DEF, whose entries for the ECO's nets are
+# replayed here into this session's database and written out again: they must
+# come out exactly as the router wrote them, patches included.
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-set routed $::env(OBJECTS_DIR)/apb_eco_wires.tcl
+set routed $::env(OBJECTS_DIR)/apb_eco_routed.def
+set replay $::env(OBJECTS_DIR)/apb_eco_wires.tcl
 exec env CWS_ECO_PLACED=$placed CWS_ECO_NETS=$names_file CWS_ECO_ROUTED=$routed \
   $openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(CWS_ECO_DIR)/route_held.tcl >@ stdout 2>@ stderr
+exec python3 $::env(CWS_ECO_DIR)/def_wires.py $routed $names_file $replay >@ stdout
 
 set encoder [odb::new_dbWireEncoder]
 proc wire_begin {name} {
@@ -244,59 +247,24 @@ proc wire_begin {name} {
   if {$net eq "NULL" || $net ni $::eco_nets || [$net getWire] ne "NULL"} {
     utl::error FLW 993 "$name: not an unrouted ECO net"
   }
-  set ::junctions [dict create]
   $::encoder begin [odb::dbWire_create $net]
 }
 proc wire_end {} { $::encoder end }
 proc path {layer type} { $::encoder newPath [[ord::get_db_tech] findLayer $layer] $type }
-proc junction {id layer type} {
-  $::encoder newPath [dict get $::junctions $id] [[ord::get_db_tech] findLayer $layer] $type
-}
-proc point {id x y} { dict set ::junctions $id [$::encoder addPoint $x $y] }
-proc point_ext {id x y ext} { dict set ::junctions $id [$::encoder addPoint $x $y $ext] }
-proc tech_via {id name} { dict set ::junctions $id [$::encoder addTechVia [[ord::get_db_tech] findVia $name]] }
-proc shapes {name found} { dict set ::routed_shapes $name $found }
-proc iterm {inst pin} { $::encoder addITerm [[[ord::get_db_block] findInst $inst] findITerm $pin] }
-proc bterm {name} { $::encoder addBTerm [[ord::get_db_block] findBTerm $name] }
-source $::env(CWS_ECO_DIR)/wires.tcl
-set routed_shapes [dict create]
-source $routed
-set patches 0
+proc point {x y} { $::encoder addPoint $x $y }
+proc point_ext {x y ext} { $::encoder addPoint $x $y $ext }
+proc tech_via {name} { $::encoder addTechVia [[ord::get_db_tech] findVia $name] }
+proc rect {x0 y0 x1 y1} { $::encoder addRect $x0 $y0 $x1 $y1 }
+source $replay
 foreach net $eco_nets {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {[$net getWire] eq "NULL"} {
     utl::error FLW 986 "[$net getName] has no wire after the replay"
   }
-  set found [dict get $routed_shapes [$net getName]]
-  set replayed [wire_shapes $wire]
-  foreach shape $replayed {
-    if {$shape ni $found} {
-      utl::error FLW 994 "[$net getName]: the replay drew a shape that the router did not: $shape"
-    }
-  }
-  set missing {}
-  foreach shape $found {
-    if {$shape ni $replayed} {
-      lappend missing $shape
-    }
-  }
-  if {![llength $missing]} continue
-  $encoder append $wire
-  foreach shape $missing {
-    lassign $shape layer x0 y0 x1 y1
-    set x [expr {($x0 + $x1) / 2}]
-    set y [expr {($y0 + $y1) / 2}]
-    $encoder newPath [[ord::get_db_tech] findLayer $layer] ROUTED
-    $encoder addPoint $x $y
-    $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
-  }
-  $encoder end
-  incr patches [llength $missing]
-  if {[wire_shapes $wire] ne $found} {
-    utl::error FLW 995 "[$net getName]: the replayed wire differs from the router's"
-  }
 }
-utl::info FLW 996 "wires of [llength $eco_nets] nets replayed, $patches patches added"
+utl::info FLW 996 "wires of [llength $eco_nets] nets replayed"
+set replayed $::env(OBJECTS_DIR)/apb_eco_replayed.def
+write_def $replayed
+exec python3 $::env(CWS_ECO_DIR)/compare_wires.py --only $routed $replayed $names_file >@ stdout
 
 # Segment ends of the ECO's nets
 # As in the closing ECOs, a segment hidden inside a longer one on its layer

@@ -36,46 +36,5 @@ foreach net $eco_nets {
   }
 }
 
-# The wires of the ECO's nets, as commands that eco.tcl replays
-# Patches (the router's rectangles) cannot be read from a wire in Tcl, so
-# each net's shapes are written too, and those that the replay lacks are
-# added to it as patches.
-# The router's own session is read from a DEF, which keeps no module
-# hierarchy, and the flow's later steps read parasitics by hierarchical
-# names, so the variant is written from the base's database instead.
-set decoder [odb::new_dbWireDecoder]
-set out [open $::env(CWS_ECO_ROUTED) w]
-foreach net $eco_nets {
-  puts $out [list wire_begin [$net getName]]
-  $decoder begin [$net getWire]
-  while {1} {
-    set op [$decoder next]
-    if {$op == $::odb::dbWireDecoder_END_DECODE} break
-    switch -- $op \
-      $::odb::dbWireDecoder_PATH {
-        set line [list path [[$decoder getLayer] getName] [$decoder getWireType]]
-      } $::odb::dbWireDecoder_JUNCTION {
-        set line [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
-      } $::odb::dbWireDecoder_POINT {
-        set line [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
-      } $::odb::dbWireDecoder_POINT_EXT {
-        set line [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
-      } $::odb::dbWireDecoder_TECH_VIA {
-        set line [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
-      } $::odb::dbWireDecoder_RECT {
-        continue
-      } $::odb::dbWireDecoder_ITERM {
-        set iterm [$decoder getITerm]
-        set line [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      } $::odb::dbWireDecoder_BTERM {
-        set line [list bterm [[$decoder getBTerm] getName]]
-      } default {
-        utl::error FLW 991 "[$net getName]: wire code $op is not replayed"
-      }
-    puts $out $line
-  }
-  puts $out wire_end
-  puts $out [list shapes [$net getName] [wire_shapes [$net getWire]]]
-}
-close $out
-utl::info FLW 992 "wires of [llength $eco_nets] nets written to $::env(CWS_ECO_ROUTED)"
+# The ECO's wires, for eco.tcl to replay from this DEF
+write_def $::env(CWS_ECO_ROUTED)

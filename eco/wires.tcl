@@ -40,22 +40,3 @@ proc hold_nets {free} {
   utl::info FLW 987 "[llength $held] nets held, $shapes shapes copied"
   return $held
 }
-
-# Every wire shape but the vias, by layer and box
-proc wire_shapes {wire} {
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set piece [odb::new_dbWirePathShape]
-  set found {}
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      if {![$shape isVia]} {
-        lappend found [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
