@@ -236,8 +236,10 @@ Bench runs are named by their plusarg (``+test=NAME``).
        ``[frozen]`` keeps the wires of every signal layer, with ``except``
        naming only the ECO's nets and the gates it removes, and
        ``nets_rerouted`` has a target from the measured run.
-     - the ECO stage's wire comparison and the ECO's sign-off run,
-       ``frozen`` passing on layers M1 to M7 and V1 to V6 (run t22)
+     - the ECO stage's wire comparison (0 other nets changed) and the
+       ECO's sign-off run, ``frozen`` passing on layers M1 to M7 and V1 to V6
+       (run t22); that run's ``routing`` check found 43 spacing violations
+       between the ECO's wires and held nets, which stand open
    * - R-22
      - medium
      - ``frozen`` counts neither a removed filler nor an in-place swap as a
@@ -272,8 +274,10 @@ Bench runs are named by their plusarg (``+test=NAME``).
        registers. The patched RTL is synthesised in a work tree of its own
        (``build/flow_apb_eco``). The range edges are tested with nonzero bits
        1:0 (0x00F, 0x027, 0x18F, 0x190).
-     - ``equiv`` on the ECO (run t22), and the base top's sign-off run
-       beside it, whose record check holds the rebuilt base to t21's figures
+     - ``equiv`` on the ECO (run t22, after a first patch at the registers'
+       inputs had failed it); the base top's sign-off run beside it in
+       ``make signoff``, whose record check holds the rebuilt base to t21's
+       figures, has not run yet
 
 The latency table was also checked in the review: counted from the bank read
 the last result beat leaves at edge 15, and from the codebook read one edge

@@ -411,3 +411,13 @@ blank until a run reaches global and detailed routing.
      - 0
      - 3,295.9 um2 of cells, 23,454 placed
      - :doc:`t21_release`
+   * - t22
+     - ``cws_top`` (functional ECO)
+     - ECO on t21's final database: 33 gates added, 12 removed, 79 nets routed alone; sign-off run: frozen, equiv, rtl, gatesim, timing, lvs, ir pass; routing FAIL (43 spacing violations against held nets)
+     - +9.9 (flat)
+     - 0
+     - +6.8 (flat, FF)
+     -
+     - 43 (routing check)
+     - 23,475 placed
+     - :doc:`t22_apb_eco`

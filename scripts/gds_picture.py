@@ -1,4 +1,4 @@
-# usage: $PYTHON_EXE scripts/gds_picture.py GDS TOP OUT.png [--width PIXELS] [--box X1 Y1 X2 Y2]
+# usage: $PYTHON_EXE scripts/gds_picture.py GDS TOP OUT.png [--width PIXELS] [--box X1 Y1 X2 Y2] [--nets FILE]
 import argparse
 import os
 import re
@@ -22,6 +22,7 @@ METALS = [
 CUTS = [21, 25, 35, 45, 55, 65, 75, 85]  # V1 to V8
 SUPPLY_NETS = {"VDD", "VSS"}
 SUPPLY_DATATYPE = 1000
+MARKED_DATATYPE = 1001
 VIA_LAYER = 237
 SRAM_LAYER = 236
 OUTLINE_LAYER = 235
@@ -37,7 +38,9 @@ parser.add_argument("--box", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2
 parser.add_argument("--lef-folder", type=Path,
                     default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef",
                     help="LEF of every macro whose GDS cell is empty, as NAME.lef")
+parser.add_argument("--nets", type=Path, help="file of net names, one a line, whose wires are drawn bold")
 args = parser.parse_args()
+marked_nets = set(args.nets.read_text().split()) if args.nets else set()
 
 # headless view
 view = lay.LayoutView()
@@ -68,13 +71,20 @@ for number, _ in METALS:
     if source is None:
         continue
     target = layout.layer(number, SUPPLY_DATATYPE)
+    marked_layer = layout.layer(number, MARKED_DATATYPE)
     for cell in layout.each_cell():
-        supply, signal = db.Shapes(), db.Shapes()
+        supply, signal, marked = db.Shapes(), db.Shapes(), db.Shapes()
         for shape in cell.shapes(source).each():
             net = dict(layout.properties(shape.prop_id)).get(1) if shape.prop_id else None
-            (supply if net in SUPPLY_NETS else signal).insert(shape)
+            if net in SUPPLY_NETS:
+                supply.insert(shape)
+            elif net in marked_nets:
+                marked.insert(shape)
+            else:
+                signal.insert(shape)
         cell.shapes(source).assign(signal)
         cell.shapes(target).insert(supply)
+        cell.shapes(marked_layer).insert(marked)
 
 # Via cells carry no net name, so every via, cuts and enclosures, is drawn
 # faint. The grid's via arrays would otherwise draw M7 to M9 solid again.
@@ -103,7 +113,9 @@ for number, _ in METALS:
     add_layer(f"{number}/{SUPPLY_DATATYPE}", "#c8c8c8", 1)
 add_layer(f"{VIA_LAYER}/0", "#b0b0b0", 1)
 for number, colour in METALS:
-    add_layer(f"{number}/0", colour, 0)
+    add_layer(f"{number}/0", "#d8d8d8" if marked_nets else colour, 0)
+for number, colour in METALS:
+    add_layer(f"{number}/{MARKED_DATATYPE}", colour, 0)
 add_layer(f"{SRAM_LAYER}/0", "#000000", 1)
 add_layer(f"{OUTLINE_LAYER}/0", "#000000", 1)
 

@@ -39,3 +39,21 @@ except = [
   "u_apb_regs/_2209_", "u_apb_regs/_2213_", "u_apb_regs/_2217_", "u_apb_regs/_2207_", "u_apb_regs/_2212_", "u_apb_regs/_2205_",
 ]
 reason = "the ECO gives pslverr_o and write_q the patched synthesis's next-state cones beside the APB registers, removes the old cones' gates that then drive nothing, and routes only the nets that it creates or whose pins it changes; it moves no cell of the base"
+
+# the ECO's own bounds, from its measured run (t22): 33 gates added, 12 of the
+# old cones removed, none moved, 91 nets routed or removed
+[[goal]]
+figure = "cells_added"
+max = 33
+
+[[goal]]
+figure = "cells_removed"
+max = 12
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 91

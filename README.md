@@ -10,7 +10,7 @@ partition, `cws_partition`, each with 16 blend lanes and six 64x256 SRAMs; the
 top holds the stream distributor, the batch sequencer, the wedge codebook in
 three 256x128 SRAMs, the result collector and the APB registers.
 
-![cws_top after its functional ECO, run t22 (the APB registers' 28 new gates beside release 1.2's layout)](runs/pictures/cws_top_route_t22.png)
+![cws_top after routing and its closing ECO, run t21 (make release at 4af1bd1), signed off in the same run; release 1.2](runs/pictures/cws_top_route_t21.png)
 
 ## Release 1.3: unmapped APB words refused
 
@@ -56,7 +56,35 @@ released layout stays as it was signed off:
   holds the rebuilt base to t21's figures. CI runs the function sign-off of
   the patched sources as well as the released ones.
 
-ECOSTATUS
+Run t22 (`runs/t22_apb_eco.rst`) made the ECO on the databases of the
+release build of p12 and t21, in one working build folder. The stage added
+33 gates and removed 12, moved no cell and routed 79 nets, and every other
+net's wiring came out as it was. In the ECO's sign-off run `frozen` passed
+on every kept item and layer (`cells_added` 33, `cells_removed` 12,
+`cells_moved` 0, `nets_rerouted` 91), `equiv` proved every register's next
+state against the patched synthesis, `rtl` passed, the patched bench passed
+on both netlists (`gatesim` 24 of 24), and timing, clocks, electrical, grid,
+IR drop and LVS passed. `routing` failed on 43 corner-spacing and
+end-of-line violations between the ECO's new wires and neighbouring nets,
+and `drc` on the same spots in the GDS (36). The run is therefore
+not signed off, and the miss stands in `signoff/pending`. All 11 project
+checks of the layouts passed on the ECO's variant and the patched sources
+(flat timing: setup +9.9 ps at SS, hold +11.8 ps at SS and +6.8 ps at FF),
+and `make views` built and checked every view from it.
+
+The ECO's 79 nets, drawn in colour over the merged GDS of t22 around the
+APB registers (`$PYTHON_EXE scripts/gds_picture.py ... --box 124 182 160 214
+--nets` with the stage's net list), and the merged GDS of release 1.2 with
+the partitions in place (t21):
+
+![the ECO's nets in colour over release 1.2's layout, run t22](runs/pictures/cws_top_apb_eco_t22.png)
+
+![merged GDS of release 1.2 with the partitions drawn in place, run t21](runs/pictures/cws_top_gds_t21.png)
+
+Release 1.3 is not declared: its routing has to be mended first, and one
+`make release` of the commit that holds the mended ECO, from an empty build
+folder, has to pass the release bars. Until then release 1.2 (below) is the
+signed-off release.
 
 ## Release 1.2 sign-off
 
@@ -82,9 +110,9 @@ whole `make release` exited with status 0 after 4 h 14 min.
 The figures repeat those of p11 and t20 (`runs/t20_signoff.rst`) to the
 last digit, so `runs/signoff.csv`, which this run's `--record` rewrote, is
 unchanged. The flow repeats exactly at its pinned thread counts, here on a
-different machine from the one that built p09 and t18. Release 1.2 is the
-commit whose README this is; it differs from `4af1bd1` only in run records,
-pictures and documentation.
+different machine from the one that built p09 and t18. Release 1.2 is
+commit `3a33889`; it differs from `4af1bd1` only in run records, pictures and
+documentation.
 
 `signoff/pending` is empty. Release 1.0 (`make release` at `2131313`,
 runs p08 and t16, `runs/t16_release.rst`) was not signed off: its top
@@ -165,12 +193,41 @@ Closed in this state of the repository:
   skew, broadcast, SLVT share, IR maps, SRAM power, scan shift, four-state
   reset, result latency, view timing and the floorplan check at route;
 - `make views` in the same `make release` (t21), every view built and its
-  checks passing.
+  checks passing;
+- the functional ECO of release 1.3 (t22): the interface, the patch of RTL,
+  model, bench and four-state reset bench (each failing on release 1.2's
+  RTL), the patched synthesis in its own work tree, the ECO stage with its
+  wire comparison, its own sign-off configuration with `[frozen]` and its
+  targets, its sign-off run with every check but `routing` passing (t22),
+  the 11 layout checks and the views on the ECO, and CI's function sign-off
+  of the patched sources.
 
-Open: nothing that a check judges (`signoff/pending` lists none). The
-weaknesses below stand.
+Open:
+
+- the ECO's routing and DRC (`signoff/pending`): 43 corner-spacing and end-of-line
+  violations between its new wires and neighbouring nets in t22, because
+  its routing session holds the other nets as special wires, which the
+  router does not hold new wires to those rules against;
+- one `make release` of the commit that holds the ECO, from an empty build
+  folder, with the release bars of `cws_partition` and of the ECO's
+  configuration; release 1.3 is declared only after it, and
+  `runs/signoff.csv` is then recorded from it;
+- the release-1.2 top's own sign-off run beside the ECO (`signoff-top-base`),
+  which holds the rebuilt base to t21's figures, has not run yet.
+
+`signoff/pending` lists none.
 
 Known weaknesses found by the mutation runs and by reading the design:
+
+- the ECO's cone patch takes a routed net for a patched one when both
+  compute the same function of the same registers and ports on 16,384
+  random values; that is not a proof, and two functions that differ only on
+  rarer values would still match. `equiv` proves the result, and it failed
+  once in t22 when matches needed the function alone;
+- the ECO's routing session holds every other net as a special net, and
+  how far the router checks a new wire against special wires (end-of-line
+  and corner rules) has not been read; sign-off's `routing` and `drc` judge
+  the result;
 
 - the partition clamps a forward weight above 16 that the top has already
   clamped, so mutants of that clamp cannot be seen from the ports;
@@ -239,13 +296,16 @@ by `signoff run --record`.
 `.ci/run` runs it on every landing. It runs three groups side by side, each
 printing its time: the model's tests, the check of the generated bench data
 and `signoff run --only lock,design,bench,coverage,mutants` at both levels;
-the tie rule on the 8- and 32-lane builds (`scripts/lanes_ties.sh`); and
+the same function sign-off on the functional ECO's patched sources
+(`signoff/cws_top_apb_eco.toml`); the tie rule on the 8- and 32-lane builds
+(`scripts/lanes_ties.sh`); and
 `cws_partition` through global placement with the flow's own constraint,
 macro and supply checks, `signoff run --early` on the placed partition and on
 the top's synthesised netlist, and the floorplan and scan targets of the
 placed partition (`scripts/check_floorplan.tcl`, with its own planted-fault
 test). CI's runs on the last landings took 749 s and 1,107 s, within the 20
-minutes aimed at; from a clean clone of the release 1.0 state with an empty
+minutes aimed at, and a clean clone with the ECO's function sign-off added
+took 819 s (its function group 576 s); from a clean clone of the release 1.0 state with an empty
 build folder and an empty HOME, the whole run took 689 s (the flow group
 686 s, the function group 313 s and the lane builds 78 s, side by side).
 The flow group is most of it: the partition's placement and the top's
@@ -265,6 +325,7 @@ placed partition).
 | `constraints/` | SDC for both levels and both modes |
 | `flow/` | the Tcl flow library and each level's setup, floorplan, grid, placement, scan, clock tree and routing files, driven by make over ORFS |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `eco/` | the functional ECO of release 1.3: the source patch, its design file, the stage and its routing, placement and cone scripts |
 | `scripts/` | the project's own checks |
 | `runs/` | the table of runs, run records and layout pictures |
 
@@ -286,4 +347,10 @@ minutes (p11 and t20). It runs outside CI. Each level's sign-off run writes its 
 `runs/signoff.csv` (`--record`). `make release` runs `make signoff`, then
 `make views`, then `signoff run --release` at both levels into
 `build/release/`. `make check-tests` runs each project check's
-planted-fault test. Build outputs go to `build/`.
+planted-fault test. Build outputs go to `build/`. From release 1.3, `make
+signoff` also runs the functional ECO on the top's final database
+(`make -C flow -f Makefile -f ../eco/eco.mk apb-eco`, after the patched
+sources' synthesis, `apb-eco-synth`), signs off the ECO's configuration
+with `--record` and release 1.2's top without it, and runs the layout
+checks on the ECO; `make views` and `make release` hand off and judge the
+ECO's top.
