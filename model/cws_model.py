@@ -17,9 +17,32 @@ SEQ_MODULO = 1 << 16
 # result type of every wedge; types 0 to 3 equal the candidate index
 TYPE_WEDGE = 4
 
+# APB register map, by the byte offset of each word
+REGISTERS = {
+    0x000: "CTRL",
+    0x004: "STATUS",
+    0x008: "COMMIT",
+    0x010: "CB_ADDR",
+    0x014: "CB_DATA0",
+    0x018: "CB_DATA1",
+    0x01C: "CB_DATA2",
+    0x020: "CB_DATA3",
+    0x024: "CB_WRITE",
+    **{0x100 + 4 * index: f"RATE[{index}]" for index in range(CANDIDATES)},
+}
+
 HADAMARD = np.array(
     [[1, 1, 1, 1], [1, -1, 1, -1], [1, 1, -1, -1], [1, -1, -1, 1]], dtype=np.int64
 )
+
+
+def register_at(address):
+    """Register that answers at a 12-bit APB byte address, or None for an unmapped word.
+
+    Bits 1:0 select nothing. An access to an unmapped word is refused with
+    apb_pslverr, reads 0 and changes nothing.
+    """
+    return REGISTERS.get(address & 0xFFC)
 
 
 def tiles(size_code):

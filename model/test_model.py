@@ -317,3 +317,17 @@ def test_engine_takes_the_rate_set_of_each_block():
     cheap_last = [9] * 35 + [1]
     results = model.engine_results(beats, [[9] * 36, cheap_last], rows, set_of_block=[1, 0])
     assert [model.unpack_result(word)["candidate"] for word in results] == [35, 0]
+
+
+def test_unmapped_words_are_the_gaps_of_the_map():
+    unmapped = [word * 4 for word in range(1024) if model.register_at(word * 4) is None]
+    expected = [0x00C] + list(range(0x028, 0x100, 4)) + list(range(0x190, 0x1000, 4))
+    assert unmapped == expected
+
+
+def test_low_address_bits_select_nothing():
+    assert model.register_at(0x00F) is None
+    assert model.register_at(0x027) == "CB_WRITE"
+    assert model.register_at(0x18F) == "RATE[35]"
+    assert model.register_at(0x190) is None
+    assert model.register_at(0x102) == "RATE[0]"

@@ -1,5 +1,6 @@
 // APB registers in the pclk domain and every crossing between pclk and clk.
-// Plain register accesses complete in the first access cycle; a CB_WRITE
+// Plain register accesses complete in the first access cycle, and one to an
+// offset that the map does not list is refused like any other; a CB_WRITE
 // raises the window request and completes once the core acknowledges it, or
 // with an error if the core goes into reset first. Control bits cross through
 // cws_sync; the staged rate set and the window row are held stable while
@@ -44,6 +45,7 @@ module cws_apb_regs
   localparam logic [9:0] WORD_CTRL = 10'h000;
   localparam logic [9:0] WORD_STATUS = 10'h001;
   localparam logic [9:0] WORD_COMMIT = 10'h002;
+  localparam logic [9:0] WORD_UNUSED = 10'h003;
   localparam logic [9:0] WORD_CB_ADDR = 10'h004;
   localparam logic [9:0] WORD_CB_DATA0 = 10'h005;
   localparam logic [9:0] WORD_CB_DATA3 = 10'h008;
@@ -122,6 +124,7 @@ module cws_apb_regs
   logic               setup;
   logic [9:0]         word;
   logic               is_rate;
+  logic               mapped;
   logic [5:0]         rate_index;
   logic               refuse;
   logic [31:0]        read_data;
@@ -129,10 +132,11 @@ module cws_apb_regs
   assign setup = (state_q == APB_IDLE) && psel_i;
   assign word = paddr_i[11:2];
   assign is_rate = (word >= WORD_RATE0) && (word <= WORD_RATE35);
+  assign mapped = is_rate || ((word <= WORD_CB_WRITE) && (word != WORD_UNUSED));
   assign rate_index = 6'(word - WORD_RATE0);
 
   always_comb begin
-    refuse = 1'b0;
+    refuse = !mapped;
     if (pwrite_i) begin
       if (is_rate) begin
         refuse = commit_pending;
@@ -239,7 +243,6 @@ module cws_apb_regs
       enable_q <= 1'b0;
       commit_req_q <= 1'b0;
       commit_dropped_q <= 1'b0;
-      size_clear_q <= 1'b0;
     end else begin
       if (write_done && (word_q == WORD_CTRL)) begin
         enable_q <= pwdata_i[0];
@@ -258,10 +261,17 @@ module cws_apb_regs
       end else if (write_done && (word_q == WORD_STATUS) && pwdata_i[4]) begin
         commit_dropped_q <= 1'b0;
       end
+    end
+  end
 
-      if (write_done && (word_q == WORD_STATUS) && pwdata_i[3]) begin
-        size_clear_q <= !size_clear_q;
-      end
+  // The clear crosses as a toggle, and the core's copy of it is reset by
+  // rst_n alone, so the toggle follows rst_n too: reset by presetn, it would
+  // clear SIZE_ERROR after an odd number of earlier clears.
+  always_ff @(posedge pclk_i) begin
+    if (core_reset) begin
+      size_clear_q <= 1'b0;
+    end else if (write_done && (word_q == WORD_STATUS) && pwdata_i[3]) begin
+      size_clear_q <= !size_clear_q;
     end
   end
 
@@ -338,15 +348,23 @@ module cws_apb_regs
   end
 
   // core side
+  // The core leaves a short rst_n before the first pclk edge under it has
+  // withdrawn a request, so both requests are masked by the core reset as
+  // pclk sees it, which asserts with rst_n and releases two pclk edges later.
+  logic               commit_req_core;
+  logic               window_req_core;
   logic               clear_sync;
   logic               clear_seen_q;
+
+  assign commit_req_core = commit_req_q && !core_reset;
+  assign window_req_core = window_req_q && !core_reset;
 
   cws_sync #(
     .WIDTH (4)
   ) u_sync_to_clk (
     .clk_i  (clk_i),
     .rst_ni (core_rst_ni),
-    .d_i    ({enable_q, commit_req_q, window_req_q, size_clear_q}),
+    .d_i    ({enable_q, commit_req_core, window_req_core, size_clear_q}),
     .q_o    ({enable_o, commit_req_o, window_req_o, clear_sync})
   );
 

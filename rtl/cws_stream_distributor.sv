@@ -138,10 +138,12 @@ module cws_stream_distributor
   // the sequence number counts one cycle late, so that tvalid only sets a flag
   assign seq_now = seq_q + 16'(started_q);
 
+  // A deferred end of batch closes the open batch at the next header as a
+  // size change would, since that header is taken before a level close.
   // The running search ends before one more slot of a given size could be
   // loaded. search_remaining_i counts the current cycle, hence <=.
   for (genvar size = 0; size < 4; size++) begin : gen_size
-    assign size_differs[size] = open_nonempty && (open_size != 2'(size));
+    assign size_differs[size] = open_nonempty && ((open_size != 2'(size)) || open_eob_q);
     assign ends_soon[size] = !search_active_i || (search_remaining_i <= slot_beats(2'(size)));
   end
 
@@ -189,12 +191,14 @@ module cws_stream_distributor
   assign close = size_change || end_close || level_close;
 
   // A block of another size is accepted before we know that it closes the
-  // batch. If the sequencer still reads the bank that the beat needs, the
-  // beat waits in partition 0's load register until the bank is free.
+  // batch. If the bank that the beat needs holds a batch still to be
+  // searched, the beat waits in partition 0's load register until that
+  // search has ended. A closed batch that waits while no search runs is
+  // taken in this cycle, and its search starts at the next edge.
   logic               hold_set;
   logic               release_hold;
 
-  assign hold_set = size_change && search_active_i;
+  assign hold_set = size_change && (search_active_i || pending_q);
   assign release_hold = hold_q && !search_active_i;
 
   // ready for the next cycle, prepared for each outcome of this cycle's beat
@@ -209,15 +213,20 @@ module cws_stream_distributor
   assign busy_stay = search_active_next_i && (search_bank_next_i == open_bank_q);
   assign busy_flip = search_active_next_i && (search_bank_next_i != open_bank_q);
 
-  assign ready_idle = !(level_close_idle ? busy_flip : busy_stay) && !(hold_q && search_active_i) && (in_block_q || enable_i);
+  // A deferred end of batch closes at the first cycle without a beat, so no
+  // beat is taken while that close still has to wait for a bank.
+  assign ready_idle = !((level_close_idle || open_eob_q) ? busy_flip : busy_stay) && !(hold_q && search_active_i) &&
+                      (in_block_q || enable_i);
   assign ready_drop = !busy_stay && enable_i;
 
   assign ready_cont_end = !(close_cont ? busy_flip : busy_stay) && enable_i;
   assign ready_cont = (in_last_q || count_end) ? ready_cont_end : !busy_stay;
 
   always_comb begin
+    // A one-beat block of another size with the end-of-batch flag leaves two
+    // closed batches, so the next beat waits until the first has been searched.
     if (size_differs[header_size]) begin
-      ready_first = !busy_flip && !search_active_i && (!in_last_q || enable_i);
+      ready_first = !busy_flip && !search_active_i && (!in_last_q || (enable_i && !header_eob));
     end else if (in_last_q) begin
       ready_first = !(close_first ? busy_flip : busy_stay) && enable_i;
     end else begin
@@ -352,14 +361,17 @@ module cws_stream_distributor
       if (!rst_ni) begin
         bank_blocks_q[bank] <= 5'd0;
         bank_malformed_q[bank] <= 16'd0;
-      end else if (taken) begin
-        bank_blocks_q[bank] <= 5'd0;
-        bank_malformed_q[bank] <= 16'd0;
       end else begin
+        // a one-beat block of another size can end in the cycle of the take
         if (end_here) begin
           bank_blocks_q[bank] <= open ? open_blocks + 5'd1 : 5'd1;
+        end else if (taken) begin
+          bank_blocks_q[bank] <= 5'd0;
         end
-        if (malformed_q && (malformed_bank_q == 1'(bank))) begin
+
+        if (taken) begin
+          bank_malformed_q[bank] <= 16'd0;
+        end else if (malformed_q && (malformed_bank_q == 1'(bank))) begin
           bank_malformed_q[bank][malformed_index_q] <= 1'b1;
         end
       end

@@ -644,6 +644,7 @@ module cws_tb;
   end
 
   // One access at a time: the tasks below post a request and wait for this process to complete it.
+  // apb_response_cycles counts the access cycles of the last transfer, 1 for no wait state.
   bit apb_request_write = 1'b0;
   logic [11:0] apb_request_addr = '0;
   logic [31:0] apb_request_data = '0;
@@ -651,6 +652,7 @@ module cws_tb;
   int apb_completions = 0;
   logic [31:0] apb_response_data = '0;
   bit apb_response_error = 1'b0;
+  int apb_response_cycles = 0;
   event apb_access_phase;
   bit apb_abandon = 1'b0;
 
@@ -679,7 +681,8 @@ module cws_tb;
       end while (!apb_done && !apb_abandon);
       apb_response_data = apb_rdata;
       apb_response_error = apb_error || apb_abandon;
-      if (apb_pwrite && apb_paddr == REG_CTRL && !apb_response_error) ctrl_enable = apb_pwdata[0];
+      apb_response_cycles = waited;
+      if (apb_pwrite && apb_paddr[11:2] == REG_CTRL[11:2] && !apb_response_error) ctrl_enable = apb_pwdata[0];
       apb_abandon = 1'b0;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
@@ -1083,6 +1086,149 @@ module cws_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // batch rules at the ports, m_axis_tready held high
+
+  // Results of one slot are taken on consecutive edges, and a slot's first command is loaded
+  // slot_cycles + RESULT_LATENCY edges before its first result is taken. With 8 lanes the commands
+  // come every other cycle, so the last one is loaded an edge earlier against the first. Each section
+  // starts with the core idle, so its first block starts a batch.
+  int stream_block0 = 0;
+  int stream_result0 = 0;
+  int stream_size [$];
+  bit stream_eob [$];
+  bit ready_watch = 1'b0;
+
+  // s_axis_tready may only be low while a beat waits in the input register
+  always @(negedge clk) begin
+    if (armed && ready_watch && rst_n && release_edges > READY_EDGES && !scan_mode && !s_axis_tready && !tx_held)
+      fail("s_axis_tready low with the input register empty");
+  end
+
+  task automatic stream_begin();
+    stream_block0 = tx_block_end.size();
+    stream_result0 = rx_data.size();
+    stream_size.delete();
+    stream_eob.delete();
+    rx_ready_percent = 100;
+    ready_watch = 1'b1;
+  endtask
+
+  task automatic stream_whole(input int b, input bit eob);
+    queue_block(b, 0, int'(eob));
+    stream_size.push_back(block_size(b));
+    stream_eob.push_back(eob);
+  endtask
+
+  // header only, with tlast
+  task automatic stream_one_beat(input int b, input bit eob);
+    queue_cut(b, 1, int'(eob));
+    stream_size.push_back(block_size(b));
+    stream_eob.push_back(eob);
+  endtask
+
+  function automatic int beat_of_block(input int k);
+    return (k == 0) ? 0 : tx_block_last[k - 1] + 1;
+  endfunction
+
+  // A batch must close after a block with the end-of-batch flag and before a block of another size.
+  // Slots come from the result times, and a slot of fewer than four blocks also ends its batch. A
+  // beat may be taken for a bank only from the first command of the batch ahead of its own, except the
+  // header that closes a batch by its size, which is taken and then held. No batch is searched before
+  // its last beat is taken.
+  task automatic check_stream_body(input string what);
+    int count;
+    int k;
+    int earliest;
+    int after_cut;
+    int first_beat;
+    int last_beat;
+    int slot_of [$];
+    int slot_first [$];
+    int slot_blocks [$];
+    longint slot_start [$];
+    longint batch_floor [$];
+    bit forced;
+    bit cut [$];
+    longint bound;
+    longint slack;
+    longint least;
+    count = stream_size.size();
+    ready_watch = 1'b0;
+    if (rx_data.size() - stream_result0 != count || tx_block_end.size() - stream_block0 != count) begin
+      fail($sformatf("%s: %0d blocks sent, %0d ended at the port, %0d results", what, count,
+                     tx_block_end.size() - stream_block0, rx_data.size() - stream_result0));
+      return;
+    end
+
+    // slots
+    for (int j = 0; j < count; j++) begin
+      k = stream_result0 + j;
+      if (j > 0 && rx_time[k] == rx_time[k - 1] + 1) begin
+        slot_of.push_back(slot_of[j - 1]);
+        slot_blocks[slot_blocks.size() - 1] = slot_blocks[slot_blocks.size() - 1] + 1;
+      end else begin
+        slot_of.push_back(slot_first.size());
+        slot_first.push_back(j);
+        slot_blocks.push_back(1);
+        slot_start.push_back(rx_time[k] - slot_cycles(tiles_of(stream_size[j])) - RESULT_LATENCY + ((lanes == 8) ? 1 : 0));
+      end
+    end
+
+    // batch ends
+    for (int j = 0; j < count; j++) begin
+      forced = (j < count - 1) && (stream_eob[j] || stream_size[j + 1] != stream_size[j]);
+      if (forced && slot_of[j + 1] == slot_of[j])
+        fail($sformatf("%s: blocks %0d and %0d (seq %0d and %0d) searched in one slot, but the batch must close between them (flag %0d, sizes %0d and %0d)",
+                       what, j, j + 1, rx_data[stream_result0 + j][15:0], rx_data[stream_result0 + j + 1][15:0],
+                       stream_eob[j], stream_size[j], stream_size[j + 1]));
+      if (slot_first[slot_of[j]] == j && slot_blocks[slot_of[j]] > 4)
+        fail($sformatf("%s: %0d results on consecutive edges from block %0d", what, slot_blocks[slot_of[j]], j));
+      cut.push_back(forced || (j < count - 1 && slot_of[j + 1] != slot_of[j] && slot_blocks[slot_of[j]] < 4));
+    end
+
+    // earliest first command of each slot's batch, which holds at most four slots
+    for (int s = 0; s < slot_first.size(); s++) begin
+      earliest = s;
+      while (earliest > 0 && s - earliest < 3 && !cut[slot_first[earliest] - 1]) earliest--;
+      batch_floor.push_back(slot_start[earliest]);
+    end
+
+    // take times
+    after_cut = -1;
+    least = 1 << 30;
+    for (int j = 0; j < count; j++) begin
+      first_beat = beat_of_block(stream_block0 + j);
+      last_beat = tx_block_last[stream_block0 + j];
+      if (last_beat >= tx_take_time.size() || tx_take_time[last_beat] < 0) begin
+        fail($sformatf("%s: the last beat of block %0d was never taken", what, j));
+        return;
+      end
+      if (tx_take_time[last_beat] >= slot_start[slot_of[j]]) begin
+        fail($sformatf("%s: block %0d (seq %0d) searched from edge %0d, its last beat taken at edge %0d", what, j,
+                       rx_data[stream_result0 + j][15:0], slot_start[slot_of[j]], tx_take_time[last_beat]));
+        return;
+      end
+      if (after_cut >= 0) begin
+        bound = batch_floor[slot_of[after_cut]];
+        for (int i = first_beat; i <= last_beat; i++) begin
+          if (i == first_beat && stream_size[j] != stream_size[j - 1]) continue;
+          slack = tx_take_time[i] - bound;
+          if (slack < least) least = slack;
+          if (slack < 0) begin
+            fail($sformatf("%s: beat %0d of block %0d (size %0d) taken at edge %0d, %0d edges before the batch of block %0d (size %0d) could start its search",
+                           what, i - first_beat, j, stream_size[j], tx_take_time[i], -slack, after_cut,
+                           stream_size[after_cut]));
+            return;
+          end
+        end
+      end
+      if (cut[j]) after_cut = j;
+    end
+    $display("%s: %0d blocks in %0d slots, beats taken at least %0d edges after the batch ahead could start",
+             what, count, slot_first.size(), least);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // helper process
 
   // Each task call is inlined where it stands when the bench is built, so the long helpers run in this
@@ -1102,6 +1248,7 @@ module cws_tb;
   localparam int OP_DRAIN = 13;
   localparam int OP_WAIT_RESULTS = 14;
   localparam int OP_CHECK_PLAN = 15;
+  localparam int OP_CHECK_STREAM = 16;
 
   int helper_op = 0;
   int helper_a = 0;
@@ -1130,6 +1277,7 @@ module cws_tb;
         OP_DRAIN: drain_body(helper_text);
         OP_WAIT_RESULTS: wait_results_body(helper_a, helper_b, helper_text);
         OP_CHECK_PLAN: check_plan_body(helper_text);
+        OP_CHECK_STREAM: check_stream_body(helper_text);
         default: fatal($sformatf("helper request %0d", helper_op));
       endcase
       helper_done++;
@@ -1205,6 +1353,10 @@ module cws_tb;
 
   task automatic check_plan(input string what);
     helper(OP_CHECK_PLAN, 0, 0, 0, what);
+  endtask
+
+  task automatic check_stream(input string what);
+    helper(OP_CHECK_STREAM, 0, 0, 0, what);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1385,6 +1537,45 @@ module cws_tb;
     check_plan("8x8 slot late in a three-slot 16x16 search");
   endtask
 
+  // Whole blocks and one-beat blocks of random sizes, with random end-of-batch flags and pauses
+  task automatic random_size_changes(input int seed, input int blocks);
+    int pool [4][256];
+    int pooled [4];
+    int unsigned r;
+    int size;
+    int b;
+    pooled = '{default: 0};
+    for (int i = 0; i < case_blocks; i++) begin
+      if (pooled[block_size(i)] < 256) begin
+        pool[block_size(i)][pooled[block_size(i)]] = i;
+        pooled[block_size(i)]++;
+      end
+    end
+    for (int s = 0; s < 4; s++) if (pooled[s] == 0) fatal("sizes case lacks a block size");
+
+    r = xorshift(32'h6a09_e667 + 32'(seed) * 32'hbb67_ae85);
+    size = 0;
+    tx_gap_percent = 0;
+    stream_begin();
+    for (int n = 0; n < blocks; n++) begin
+      r = xorshift(r);
+      if (r % 100 < 60) size = int'((r >> 8) % 4);
+      b = pool[size][(r >> 12) % pooled[size]];
+
+      // pauses: short, past the idle flush, and past most searches
+      r = xorshift(r);
+      if (r % 100 < 12) queue_idle(1 + int'((r >> 8) % 6));
+      else if (r % 100 < 20) queue_idle(33 + int'((r >> 8) % 24));
+      else if (r % 100 < 40) queue_idle(150 + int'((r >> 8) % 750));
+
+      r = xorshift(r);
+      if (r % 100 < 50) stream_one_beat(b, ((r >> 8) % 100) < 15);
+      else stream_whole(b, ((r >> 8) % 100) < 15);
+    end
+    drain("random size changes");
+    check_stream("random size changes");
+  endtask
+
   task automatic run_backpressure(input int seed);
     int taken;
     load_case("sizes", 1'b0, 1'b1);
@@ -1416,6 +1607,7 @@ module cws_tb;
     if (!m_axis_tvalid) fail("no result offered during the stall");
     rx_ready_percent = 100 - (seed * 11) % 30;
     drain("stalled result stream");
+    random_size_changes(seed, 300);
     $display("backpressure: %0d results checked", rx_data.size());
   endtask
 
@@ -1592,15 +1784,261 @@ module cws_tb;
     $display("reset_core: %0d results checked", rx_data.size());
   endtask
 
-  task automatic presetn_release_and_read();
-    logic [31:0] data;
-    bit err;
+  // A transfer set up as presetn rises completes at the fourth pclk edge, after two wait states.
+  task automatic presetn_release_and_access(input int delay, input bit write, input logic [11:0] addr,
+                                            input logic [31:0] data, output logic [31:0] rdata, output bit err);
     @(negedge pclk);
     presetn = 1'b1;
     cb_data_shadow = '{default: '0};
+    wait_pclk(delay);
     apb_idle_since = $realtime;
-    apb_read(REG_CTRL, data, err);
+    rdata = '0;
+    if (write) apb_write(addr, data, err);
+    else apb_read(addr, rdata, err);
+  endtask
+
+  task automatic presetn_release_and_read();
+    logic [31:0] data;
+    bit err;
+    presetn_release_and_access(0, 1'b0, REG_CTRL, '0, data, err);
     if (err || data != 0) fail($sformatf("first access after presetn: CTRL %h, pslverr %0d", data, err));
+    if (apb_response_cycles != 3)
+      fail($sformatf("first access after presetn took %0d access cycles, expected 3", apb_response_cycles));
+  endtask
+
+  task automatic presetn_pulse();
+    @(negedge pclk);
+    presetn = 1'b0;
+    wait_pclk(2);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // unlisted words
+
+  localparam int LISTED_WORDS = 45;
+  localparam logic [9:0] WORD_STATUS = 10'h001;
+  localparam logic [9:0] WORD_CTRL = 10'h000;
+  localparam logic [9:0] WORD_CB_ADDR = 10'h004;
+
+  function automatic bit listed_word(input logic [9:0] word);
+    return (word <= 10'h009 && word != 10'h003) || (word >= 10'h040 && word <= 10'h063);
+  endfunction
+
+  // STATUS comes first, so that a commit started by a stray write is still pending when it is read.
+  function automatic logic [9:0] listed_at(input int n);
+    if (n == 0) return WORD_STATUS;
+    if (n == 1) return WORD_CTRL;
+    if (n == 2) return 10'h002;
+    if (n <= 8) return 10'(n + 1);
+    return 10'(10'h040 + n - 9);
+  endfunction
+
+  function automatic logic [31:0] word_mask(input logic [9:0] word);
+    case (word)
+      WORD_CTRL: return 32'h1;
+      WORD_STATUS: return 32'h1f;
+      WORD_CB_ADDR: return 32'h3ff;
+      default: return (word >= 10'h040) ? 32'hffff : '1;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] stored_value(input logic [9:0] word, input logic [31:0] data);
+    logic [31:0] value;
+    value = data & word_mask(word);
+    if (word >= 10'h005 && word <= 10'h008) begin
+      value = '0;
+      for (int j = 0; j < 4; j++) value[8 * j +: 7] = (data[8 * j +: 7] > 7'd64) ? 7'd64 : data[8 * j +: 7];
+    end
+    return value;
+  endfunction
+
+  // what each listed word should read, by word index
+  logic [31:0] held_reg [1024] = '{default: '0};
+
+  task automatic listed_read(input logic [11:0] addr, input string what);
+    logic [31:0] data;
+    bit err;
+    apb_read(addr, data, err);
+    if (err) fail($sformatf("%s: read of %h refused with apb_pslverr", what, addr));
+    else if (((data ^ held_reg[addr[11:2]]) & word_mask(addr[11:2])) != '0)
+      fail($sformatf("%s: %h reads %h, expected %h (mask %h)", what, addr, data, held_reg[addr[11:2]],
+                     word_mask(addr[11:2])));
+    if (apb_response_cycles != 1)
+      fail($sformatf("%s: read of %h took %0d access cycles, expected 1", what, addr, apb_response_cycles));
+  endtask
+
+  task automatic listed_write(input logic [11:0] addr, input logic [31:0] data, input string what);
+    bit err;
+    apb_write(addr, data, err);
+    if (err) fail($sformatf("%s: write of %h to %h refused with apb_pslverr", what, data, addr));
+    else held_reg[addr[11:2]] = stored_value(addr[11:2], data);
+    if (addr[11:2] >= 10'h005 && addr[11:2] <= 10'h008) cb_data_shadow[addr[11:2] - 10'h005] = held_reg[addr[11:2]];
+    if (apb_response_cycles != 1)
+      fail($sformatf("%s: write of %h took %0d access cycles, expected 1", what, addr, apb_response_cycles));
+  endtask
+
+  // every listed word, each at other byte offsets
+  task automatic check_held_registers(input string what);
+    for (int n = 0; n < LISTED_WORDS; n++) listed_read({listed_at(n), 2'(n)}, what);
+  endtask
+
+  int unlisted_reads = 0;
+  int unlisted_writes = 0;
+
+  task automatic unlisted_read(input logic [11:0] addr, input string what);
+    logic [31:0] data;
+    bit err;
+    apb_read(addr, data, err);
+    if (!err) fail($sformatf("%s: read of unlisted %h completed without apb_pslverr", what, addr));
+    if (data !== '0) fail($sformatf("%s: read of unlisted %h returned %h", what, addr, data));
+    if (apb_response_cycles != 1)
+      fail($sformatf("%s: read of unlisted %h took %0d access cycles, a register read takes 1", what, addr,
+                     apb_response_cycles));
+    unlisted_reads++;
+  endtask
+
+  task automatic unlisted_write(input logic [11:0] addr, input logic [31:0] data, input string what);
+    bit err;
+    apb_write(addr, data, err);
+    if (!err) fail($sformatf("%s: write of %h to unlisted %h completed without apb_pslverr", what, data, addr));
+    if (apb_response_cycles != 1)
+      fail($sformatf("%s: write to unlisted %h took %0d access cycles, a register write takes 1", what, addr,
+                     apb_response_cycles));
+    check_held_registers($sformatf("%s: after the write of %h to %h", what, data, addr));
+    unlisted_writes++;
+  endtask
+
+  // The first transfer after presetn, set up 0, 1 and 2 cycles after the rise, must take as many
+  // access cycles when it is refused as a read of CTRL does.
+  task automatic unlisted_after_presetn();
+    logic [11:0] read_addr [3] = '{12'h190, 12'h00d, 12'hfff};
+    logic [11:0] write_addr [3] = '{12'h00f, 12'h0fc, 12'h02a};
+    logic [31:0] data;
+    bit err;
+    int plain;
+    for (int delay = 0; delay < 3; delay++) begin
+      presetn_pulse();
+      presetn_release_and_access(delay, 1'b0, REG_CTRL, '0, data, err);
+      plain = apb_response_cycles;
+      if (err || data != 0) fail($sformatf("CTRL read %0d cycles after presetn: %h, pslverr %0d", delay, data, err));
+      if (delay == 0 && plain != 3)
+        fail($sformatf("CTRL read set up as presetn rose took %0d access cycles, expected 3", plain));
+      if (plain > 3) fail($sformatf("CTRL read %0d cycles after presetn had %0d wait states", delay, plain - 1));
+
+      presetn_pulse();
+      presetn_release_and_access(delay, 1'b0, read_addr[delay], '0, data, err);
+      if (!err || data !== '0)
+        fail($sformatf("read of unlisted %h %0d cycles after presetn: %h, pslverr %0d", read_addr[delay], delay,
+                       data, err));
+      if (apb_response_cycles != plain)
+        fail($sformatf("read of unlisted %h %0d cycles after presetn took %0d access cycles, a CTRL read %0d",
+                       read_addr[delay], delay, apb_response_cycles, plain));
+
+      presetn_pulse();
+      presetn_release_and_access(delay, 1'b1, write_addr[delay], '1, data, err);
+      if (!err)
+        fail($sformatf("write to unlisted %h %0d cycles after presetn completed without apb_pslverr",
+                       write_addr[delay], delay));
+      if (apb_response_cycles != plain)
+        fail($sformatf("write to unlisted %h %0d cycles after presetn took %0d access cycles, a CTRL read %0d",
+                       write_addr[delay], delay, apb_response_cycles, plain));
+      held_reg = '{default: '0};
+      listed_read(REG_CTRL, "CTRL after a refused first write");
+      wait_status_body(ST_STOPPED, 1'b1, 20, "STOPPED after presetn");
+      held_reg[WORD_STATUS] = 32'h1;
+      check_held_registers($sformatf("after the first write, to %h, %0d cycles after presetn", write_addr[delay],
+                                     delay));
+      unlisted_writes++;
+    end
+  endtask
+
+  // A commit dropped by rst_n sets COMMIT_DROPPED and a block cut at its first beat sets SIZE_ERROR,
+  // so that a stray write of 1 to either bit would show.
+  task automatic set_sticky_status();
+    enable_core();
+    rx_ready_percent = 0;
+    for (int i = 0; i < 16; i++) queue_block(i % case_blocks, 0, -1);
+    wait_clk(1500);
+    write_ok(REG_COMMIT + 12'd2, 1, "COMMIT at byte 2 during a stalled search");
+    check_status_body(ST_COMMIT_PENDING, 1'b1, "COMMIT_PENDING during a stalled search");
+    write_refused(REG_RATE0 + 12'h08f, 16'h1234, "RATE[35] write at byte 3 with a commit pending");
+    read_expect_body(REG_RATE0 + 12'h08c, 0, 32'hffff, "RATE[35] after a refused write");
+    unlisted_read(12'h190, "commit pending");
+    core_reset_assert(1'b1, 0.4);
+    read_expect_body(REG_STATUS, 32'h14, 32'h16, "STATUS after rst_n with a commit pending");
+    unlisted_read(12'h00c, "core reset");
+    read_expect_body(REG_COMMIT + 12'd1, 0, '1, "COMMIT read at byte 1 during the core reset");
+    rx_ready_percent = 100;
+    wait_clk(30);
+    core_reset_release();
+    queue_cut(0, 1, -1);
+    queue_zero_rate(0);
+    drain_body("blocks after the dropped commit");
+    wait_status_body(ST_CORE_RESET, 1'b0, 20, "CORE_RESET to fall");
+    check_status_body(ST_SIZE_ERROR, 1'b1, "SIZE_ERROR after a block cut at its first beat");
+    check_status_body(ST_COMMIT_DROPPED, 1'b1, "COMMIT_DROPPED after the core reset");
+  endtask
+
+  // every first and last word of an unlisted range, and words one address bit away from a listed one
+  localparam int STRAY_WORDS = 18;
+  localparam logic [11:0] STRAY_ADDR [STRAY_WORDS] = '{
+    12'h00c, 12'h00f, 12'h028, 12'h029, 12'h0fc, 12'h0fe, 12'h190, 12'h193, 12'hffc, 12'hffd,
+    12'h800, 12'h404, 12'h208, 12'h090, 12'h034, 12'h0a4, 12'h300, 12'h98c
+  };
+
+  task automatic run_unlisted();
+    unlisted_after_presetn();
+    set_sticky_status();
+
+    // distinctive values, written at each byte offset in turn
+    held_reg = '{default: '0};
+    held_reg[WORD_CTRL] = 32'h1;
+    held_reg[WORD_STATUS] = 32'h18;
+    listed_write(REG_CB_ADDR + 12'd3, 539, "CB_ADDR at byte 3");
+    for (int k = 0; k < 4; k++)
+      listed_write(REG_CB_DATA0 + 12'(5 * k), {8'(4 * k + 20), 8'(4 * k + 19), 8'(4 * k + 18), 8'(4 * k + 17)},
+                   $sformatf("CB_DATA%0d", k));
+    for (int i = 0; i < CANDIDATES; i++)
+      listed_write(REG_RATE0 + 12'(4 * i + i % 4), 16'(16'h0c01 + 97 * i), $sformatf("RATE[%0d]", i));
+    check_held_registers("distinctive values");
+    listed_read(REG_COMMIT + 12'd3, "COMMIT read at byte 3");
+    listed_read(REG_CB_WRITE + 12'd3, "CB_WRITE read at byte 3");
+
+    // a window write at byte 3 still follows its own rules
+    write_refused(REG_CB_WRITE + 12'd3, 0, "window write at byte 3 with ENABLE high");
+    check_held_registers("after a refused window write at byte 3");
+
+    // reads one address bit away from every listed word, between reads of the word itself
+    for (int n = 0; n < LISTED_WORDS; n++) begin
+      for (int bit_index = 2; bit_index < 12; bit_index++) begin
+        logic [11:0] addr;
+        addr = {listed_at(n), 2'(bit_index)} ^ (12'd1 << bit_index);
+        if (!listed_word(addr[11:2])) begin
+          listed_read({listed_at(n), 2'(n + bit_index)}, "listed word beside a stray read");
+          unlisted_read(addr, "address bit flipped");
+        end
+      end
+    end
+
+    // ENABLE high: a stray write would clear ENABLE or the sticky bits
+    foreach (STRAY_ADDR[i]) begin
+      unlisted_read(STRAY_ADDR[i], "ENABLE high");
+      unlisted_write(STRAY_ADDR[i], 32'hffff_fffe, "ENABLE high");
+    end
+
+    // stopped: a stray write would also commit, set ENABLE or write a codebook row
+    listed_write(REG_CTRL + 12'd1, 0, "CTRL at byte 1");
+    wait_status_body(ST_STOPPED, 1'b1, 400, "STOPPED");
+    held_reg[WORD_STATUS] = 32'h19;
+    write_ok(REG_CB_WRITE + 12'd3, '1, "window write at byte 3 while stopped");
+    held_reg[WORD_CB_ADDR] = 540;
+    check_held_registers("after a window write at byte 3");
+    foreach (STRAY_ADDR[i]) unlisted_write(STRAY_ADDR[i], 32'h0000_0019, "stopped");
+
+    write_ok(REG_STATUS + 12'd3, 32'h18, "STATUS clear at byte 3");
+    wait_status_body(ST_SIZE_ERROR, 1'b0, 8, "SIZE_ERROR to clear");
+    check_status_body(ST_COMMIT_DROPPED, 1'b0, "COMMIT_DROPPED after its clear at byte 3");
+    $display("reset_apb: %0d reads and %0d writes of unlisted words refused", unlisted_reads, unlisted_writes);
   endtask
 
   // Results since 'from' that match only the committed set must all come after those that match only the old one.
@@ -1610,6 +2048,67 @@ module cws_tb;
       if (rx_match[i] == 2) switched = 1'b1;
       if (rx_match[i] == 1 && switched) fail($sformatf("result %0d went back to the old rate set", i));
     end
+  endtask
+
+  // the first beats of block b under another size code, the last with tlast: a block cut short
+  task automatic queue_short(input int b, input int size, input int beats, input int eob);
+    tx_entry_t entry;
+    logic [63:0] result;
+    for (int i = 0; i < beats; i++) begin
+      entry.data = beat_mem[block_first[b] + i][255:0];
+      entry.user = beat_mem[block_first[b] + i][263:256];
+      if (i == 0) begin
+        entry.user[1:0] = 2'(size);
+        entry.user[7] = eob[0];
+      end
+      entry.last = (i == beats - 1);
+      entry.idle = 0;
+      entry.hold = 1'b0;
+      tx_queue.push_back(entry);
+    end
+    result = '0;
+    result[17:16] = 2'(size);
+    result[56] = 1'b1;
+    push_expect(result, '0, 1'b0);
+  endtask
+
+  task automatic malformed_8x16(input string what);
+    queue_short(0, 1, 2, 1);
+    drain(what);
+    wait_status(ST_SIZE_ERROR, 1'b1, 8, {"SIZE_ERROR after ", what});
+  endtask
+
+  // SIZE_ERROR is kept through presetn after any number of earlier clears
+  task automatic size_error_through_presetn();
+    string what;
+    for (int clears = 0; clears < 4; clears++) begin
+      if (clears > 0) begin
+        write_ok(REG_STATUS, 32'h8, "SIZE_ERROR clear");
+        wait_status(ST_SIZE_ERROR, 1'b0, 8, "SIZE_ERROR to clear");
+      end
+      what = $sformatf("an 8x16 block cut at its second beat, %0d clears written before", clears);
+      malformed_8x16(what);
+      @(negedge pclk);
+      presetn = 1'b0;
+      #20.0;
+      presetn = 1'b1;
+      cb_data_shadow = '{default: '0};
+      wait_pclk(10);
+      apb_idle_since = $realtime;
+      check_status(ST_SIZE_ERROR, 1'b1, $sformatf("SIZE_ERROR 10 pclk cycles after presetn, %0d clears written before",
+                                                  clears));
+      enable_core();
+    end
+
+    // rst_n clears it, and a clear still works afterwards
+    core_reset_assert(1'b0, 0.3);
+    core_reset_release();
+    wait_status(ST_CORE_RESET, 1'b0, 20, "CORE_RESET to fall");
+    check_status(ST_SIZE_ERROR, 1'b0, "SIZE_ERROR after rst_n");
+    malformed_8x16("an 8x16 block cut at its second beat after rst_n");
+    write_ok(REG_STATUS, 32'h8, "SIZE_ERROR clear");
+    wait_status(ST_SIZE_ERROR, 1'b0, 8, "SIZE_ERROR to clear after rst_n");
+    commit_set(0);
   endtask
 
   task automatic run_reset_apb();
@@ -1711,6 +2210,77 @@ module cws_tb;
       drain("blocks after the presetn commit race");
     end
     $display("reset_apb: commit taken in %0d and dropped in %0d presetn pulses", taken, kept);
+
+    size_error_through_presetn();
+    run_unlisted();
+  endtask
+
+  function automatic bit predictions_equal(input int b);
+    int tiles;
+    tiles = tiles_of(block_size(b));
+    for (int t = 0; t < tiles; t++)
+      if (beat_mem[block_first[b] + t][255:0] !== beat_mem[block_first[b] + tiles + t][255:0]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // With p0 = p1 every blend is p1, so every candidate has one SATD: the file's cost less its winner's
+  // rate. Under zero rates candidate 0 wins with that cost.
+  function automatic logic [63:0] equal_result(input int b);
+    logic [63:0] model;
+    logic [63:0] result;
+    model = expect_mem[b * case_sets];
+    result = '0;
+    result[15:0] = model[15:0];
+    result[17:16] = model[17:16];
+    result[55:32] = model[55:32] - 24'(rate_mem[int'(model[31:26])]);
+    return result;
+  endfunction
+
+  // A pulse of 3 ns on rst_n at 14 points from the pclk edge at which COMMIT completes, each from an
+  // idle core. The commit is dropped and both core sets are zero, whether or not the core took it.
+  task automatic commit_then_short_reset();
+    int tie;
+    logic [63:0] expected;
+    logic [31:0] data;
+    bit err;
+    real completion;
+    real delay;
+    string what;
+    tie = -1;
+    for (int b = case_blocks - 1; b >= 0; b--) if (predictions_equal(b)) tie = b;
+    if (tie < 0) fatal("commit case has no block with p0 = p1");
+    expected = equal_result(tie);
+    if (own_result(tie, -1, 1'b0) !== expected)
+      fatal($sformatf("block %0d under zero rates: bench scores %s, the file gives %s", tie,
+                      describe(own_result(tie, -1, 1'b0)), describe(expected)));
+
+    for (int point = 0; point < 14; point++) begin
+      delay = 0.9 * point;
+      what = $sformatf("rst_n low for 3 ns from %0.1f ns after COMMIT", delay);
+      for (int i = 0; i < CANDIDATES; i++)
+        write_ok(REG_RATE0 + 12'(4 * i), (i == 17) ? 1 : 2000 + i, $sformatf("RATE[%0d] write", i));
+
+      // The access phase starts at a falling pclk edge and COMMIT completes at the next rising one.
+      // rst_n falls just after that edge at the first point, so that the edge still sees it high.
+      apb_start(1'b1, REG_COMMIT, 1);
+      completion = $realtime + 5.0;
+      #(completion + delay + 0.01 - $realtime);
+      rst_n = 1'b0;
+      next_seq = 0;
+      #3.0;
+      rst_n = 1'b1;
+      apb_finish(data, err);
+      if (err || apb_response_cycles != 1)
+        fail($sformatf("%s: COMMIT took %0d access cycles, pslverr %0d", what, apb_response_cycles, err));
+
+      wait_status(ST_CORE_RESET, 1'b0, 20, {"CORE_RESET to fall, ", what});
+      read_expect(REG_STATUS, 32'h10, 32'h16, {"STATUS after ", what});
+      queue_beats(tie, 1, 1'b0, 1'b0);
+      push_expect(expected, '0, 1'b0);
+      drain(what);
+      write_ok(REG_STATUS, 32'h10, "COMMIT_DROPPED clear");
+    end
+    commit_set(0);
   endtask
 
   task automatic run_commit();
@@ -1723,6 +2293,7 @@ module cws_tb;
     program_rows(512, 575, 1'b0);
     commit_set(0);
     enable_core();
+    commit_then_short_reset();
 
     // Batches from idle hold 4, 12, 16, 16 blocks. The commit is written once the first result of the
     // slot 24..27 is out, so the core sees it while it searches 28..31, the last slot of that batch.
@@ -2085,6 +2656,90 @@ module cws_tb;
     end
   endtask
 
+  // k-th block of a size code in the loaded case
+  function automatic int nth_of_size(input int size, input int k);
+    int seen;
+    seen = 0;
+    for (int b = 0; b < case_blocks; b++) begin
+      if (block_size(b) == size) begin
+        if (seen == k) return b;
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // From idle and back to back: a whole block A, a one-beat block B of another size, then two whole
+  // blocks of a size other than B's, the second with the end-of-batch flag. B's header closes A's
+  // batch, and the next header comes as the sequencer takes that batch.
+  task automatic one_beat_between_sizes();
+    string what;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int c = 0; c < 4; c++) begin
+          if (b != a && c != b) begin
+            what = $sformatf("sizes %0d, one beat of %0d, then %0d", a, b, c);
+            stream_begin();
+            stream_whole(nth_of_size(a, 0), 1'b0);
+            stream_one_beat(nth_of_size(b, 1), 1'b0);
+            stream_whole(nth_of_size(c, 2), 1'b0);
+            stream_whole(nth_of_size(c, 3), 1'b1);
+            drain(what);
+            check_stream(what);
+          end
+        end
+      end
+    end
+  endtask
+
+  // From idle: one-beat blocks of sizes x, y and x on consecutive cycles, then a whole block of a
+  // third size with the end-of-batch flag
+  task automatic one_beat_runs();
+    int z;
+    string what;
+    for (int x = 0; x < 4; x++) begin
+      for (int y = 0; y < 4; y++) begin
+        if (y != x) begin
+          z = 0;
+          while (z == x || z == y) z++;
+          what = $sformatf("one beat of %0d, %0d and %0d, then %0d", x, y, x, z);
+          stream_begin();
+          stream_one_beat(nth_of_size(x, 0), 1'b0);
+          stream_one_beat(nth_of_size(y, 0), 1'b0);
+          stream_one_beat(nth_of_size(x, 1), 1'b0);
+          stream_whole(nth_of_size(z, 0), 1'b1);
+          drain(what);
+          check_stream(what);
+        end
+      end
+    end
+  endtask
+
+  // Back to back: a whole block with the end-of-batch flag, whose search starts; a whole block of
+  // another size, loaded during that search; a one-beat block with the flag, whose header closes the
+  // batch before it and then waits; a whole block D of the one-beat block's size; a whole block with
+  // the flag. D starts a batch of its own, so its result comes one slot after the one-beat block's.
+  task automatic waited_flag_cases();
+    int sizes [4][4] = '{'{2, 0, 3, 1}, '{3, 1, 2, 0}, '{1, 3, 0, 2}, '{0, 2, 1, 3}};
+    longint gap;
+    string what;
+    foreach (sizes[v]) begin
+      what = $sformatf("flagged one beat of %0d behind %0d and %0d", sizes[v][2], sizes[v][0], sizes[v][1]);
+      stream_begin();
+      stream_whole(nth_of_size(sizes[v][0], 0), 1'b1);
+      stream_whole(nth_of_size(sizes[v][1], 0), 1'b0);
+      stream_one_beat(nth_of_size(sizes[v][2], 0), 1'b1);
+      stream_whole(nth_of_size(sizes[v][2], 1), 1'b0);
+      stream_whole(nth_of_size(sizes[v][3], 0), 1'b1);
+      drain(what);
+      gap = rx_time[stream_result0 + 3] - rx_time[stream_result0 + 2];
+      if (gap < slot_cycles(tiles_of(sizes[v][2])))
+        fail($sformatf("%s: the next block's result came %0d edges after the one-beat block's, expected %0d or more",
+                       what, gap, slot_cycles(tiles_of(sizes[v][2]))));
+      check_stream(what);
+    end
+  endtask
+
   task automatic run_malformed();
     int first_bad;
     int count;
@@ -2145,6 +2800,13 @@ module cws_tb;
       if (!block_malformed[b] && block_size(b) == 0) good8 = b;
     if (good8 < 0) fatal("malformed case needs a well-formed 8x8 block");
     malformed_batch_ends(good8);
+
+    // size changes around one-beat blocks, with the sizes case's blocks and rates
+    load_case("sizes", 1'b0, 1'b1);
+    commit_set(0);
+    one_beat_between_sizes();
+    one_beat_runs();
+    waited_flag_cases();
     $display("malformed: %0d results checked", rx_data.size());
   endtask
 
@@ -2329,7 +2991,8 @@ module cws_tb;
       "workload", "agree": ;
       default: fatal({"unknown run '", test_name, "'"});
     endcase
-    limit_us = (test_name == "reset_apb" || test_name == "codebook" || test_name == "workload") ? 400.0 : 250.0;
+    limit_us = (test_name == "reset_apb" || test_name == "codebook" || test_name == "workload" || test_name == "malformed"
+                || test_name == "backpressure") ? 400.0 : 250.0;
     run_go = 1'b1;
     #(limit_us * 1000.0);
     fatal($sformatf("watchdog: run not finished after %0.0f us", limit_us));

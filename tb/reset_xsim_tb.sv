@@ -206,6 +206,19 @@ module reset_xsim_tb;
       read_miss($sformatf("read of 0x%03h gave %h, reset value %h", addr, rdata & mask, expected & mask));
   endtask
 
+  // a word that the map does not list is refused and reads 0
+  task automatic read_refused(input logic [11:0] addr);
+    logic [31:0] rdata;
+    logic error;
+    bit timed_out;
+    apb_access(1'b0, addr, '0, rdata, error, timed_out);
+    reads_done++;
+    if (timed_out) read_miss($sformatf("read of 0x%03h did not complete", addr));
+    else if ($isunknown(rdata)) read_miss($sformatf("read of 0x%03h gave %h", addr, rdata));
+    else if (error !== 1'b1) read_miss($sformatf("read of unlisted 0x%03h: apb_pslverr %b", addr, error));
+    else if (rdata !== '0) read_miss($sformatf("read of unlisted 0x%03h gave %h", addr, rdata));
+  endtask
+
   task automatic write_expect(input logic [11:0] addr, input logic [31:0] data, input string what);
     logic [31:0] rdata;
     logic error;
@@ -484,7 +497,7 @@ module reset_xsim_tb;
     for (int k = 0; k < 4; k++) read_expect(REG_CB_DATA0 + 12'(4 * k), 32'd0, '1);
     read_expect(REG_CB_WRITE, 32'd0, '1);
     for (int i = 0; i < 36; i++) read_expect(REG_RATE0 + 12'(4 * i), 32'd0, '1);
-    read_expect(REG_UNLISTED, 32'd0, '1);
+    read_refused(REG_UNLISTED);
     read_expect(REG_STATUS, 32'd0, 32'hFFFF_FFFA);
     if (read_misses == 0)
       report("reads", 1'b1, $sformatf("%0d registers read known and at their reset values", reads_done));
