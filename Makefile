@@ -10,13 +10,6 @@ PARTITION_FINAL := build/flow/results/asap7/cws_partition/eco
 TOP := build/flow_top/results/asap7/cws_top/base
 # the routed top after its closing ECO
 TOP_FINAL := build/flow_top/results/asap7/cws_top/eco
-# Release 1.3 is the functional ECO of that top (eco/): unmapped APB offsets
-# refused. Its layout, the synthesis of its patched sources and those sources.
-TOP_RELEASE := build/flow_top/results/asap7/cws_top/apb_eco
-ECO_SYNTH := build/flow_apb_eco/results/asap7/cws_top/base/1_2_yosys.v
-ECO_RTL := build/apb_eco/src/rtl
-ECO_TB := build/apb_eco/src/tb
-ECO_FLOW := $(MAKE) -j1 -C flow -f Makefile -f ../eco/eco.mk
 
 .PHONY: all ci test test-function test-lanes test-flow model cases cases-check signoff-function lanes flow-partition flow-top \
         signoff-early floorplan-check signoff release views checks check-tests clean
@@ -33,13 +26,11 @@ cases:
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
-# sign-off groups that need only the sources, at both levels, and on the
-# functional ECO's patched sources
+# sign-off groups that need only the sources, at both levels
 signoff-function:
-	$(ECO_FLOW) apb-eco-sources
-	for config in $(LEVELS) cws_top_apb_eco; do \
-	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
-	    --out build/signoff/$$config.function || exit 1; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	    --out build/signoff/$$level.function || exit 1; \
 	done
 
 # tie rule on the 8- and 32-lane builds
@@ -74,10 +65,9 @@ floorplan-check: flow-partition
 # step runs even when an earlier check fails, and the target fails if any did.
 # The levels overlap: the top is placed while the partition is routed, and is
 # routed while the partition has its closing ECO and its sign-off run. Both
-# levels are signed off after their closing ECOs. The top's functional ECO
-# then runs on its final database and is signed off as the top of the
-# release, and the project's checks of the layouts run beside that sign-off
-# run; the checks that read the sign-off runs come last. The flow's targets never name the other level's
+# levels are signed off after their closing ECOs, and the project's checks of
+# the layouts run beside the top's sign-off run; the checks that read the
+# sign-off runs come last. The flow's targets never name the other level's
 # databases, so the order is kept here. Each flow step runs its make one job
 # at a time, since ORFS's makefile is not safe to run in parallel.
 SIGNOFF_JOBS ?= 8
@@ -118,16 +108,6 @@ $(STEPS)/top-eco: $(STEPS)/top-final
 	$(MAKE) -j1 -C flow top-eco
 	@touch $@
 
-# the functional ECO: its patched sources' synthesis at the start, its stage
-# on the top's final database
-$(STEPS)/apb-eco-synth:
-	$(ECO_FLOW) apb-eco-synth
-	@mkdir -p $(STEPS) && touch $@
-
-$(STEPS)/apb-eco: $(STEPS)/top-eco $(STEPS)/apb-eco-synth
-	$(ECO_FLOW) apb-eco
-	@touch $@
-
 # The steps are marked only for the order within one run: each run starts
 # them afresh, and the flow's own targets decide what is built again.
 .PHONY: signoff-steps-clear signoff-partition signoff-top signoff-checks signoff-levels
@@ -145,29 +125,21 @@ $(STEPS)/partition-signoff: $(STEPS)/partition-eco
 signoff-partition: $(STEPS)/partition-signoff
 	@test "$$(cat $<)" = 0
 
-# The top of release 1.3 is the functional ECO's configuration. Release
-# 1.2's top is signed off again beside it without --record, so that its record
-# check holds the rebuilt base to the figures recorded for it. It runs on
-# fewer jobs, since the ECO's stage and sign-off run overlap it.
-signoff-top: $(STEPS)/apb-eco $(STEPS)/partition-signoff
-	$(SIGNOFF) run signoff/cws_top_apb_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-
-signoff-top-base: $(STEPS)/top-eco $(STEPS)/partition-signoff
-	$(SIGNOFF) run signoff/cws_top.toml -j 4
+signoff-top: $(STEPS)/top-eco $(STEPS)/partition-signoff
+	$(SIGNOFF) run signoff/cws_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # the project's checks of the layouts run beside the top's sign-off run
-signoff-checks: $(STEPS)/partition-eco $(STEPS)/apb-eco
+signoff-checks: $(STEPS)/partition-eco $(STEPS)/top-eco
 	$(MAKE) checks-layout
 
 signoff-levels:
-	@failed=0; $(MAKE) -j4 -k signoff-partition signoff-top signoff-top-base signoff-checks || failed=1; \
-	test $$failed -eq 0
+	@failed=0; $(MAKE) -j3 -k signoff-partition signoff-top signoff-checks || failed=1; test $$failed -eq 0
 
 # Hand-off views of both levels, written from their final databases into
 # build/views, which is not kept in the repository. No database is built here.
 VIEWS ?= build/views
 VIEWS_PARTITION ?= $(PARTITION_FINAL)/6_final
-VIEWS_TOP ?= $(TOP_RELEASE)/6_final
+VIEWS_TOP ?= $(TOP_FINAL)/6_final
 FLOW_HOME ?= /opt/orfs/flow
 
 # $(call views_run,LEVEL,SCRIPT,LOG STEM,VARIABLES): one ORFS session in the views' own work tree
@@ -218,24 +190,22 @@ views:
 	cp $(VIEWS_TOP).gds $(VIEWS)/cws_top/cws_top.gds
 	@echo "views of cws_partition and cws_top in $(VIEWS)"
 
-# The project's own checks on the final databases, and on the sign-off runs.
-# The top's are those of the functional ECO, with its patched RTL and synthesis.
-CHECKED_TOP ?= $(TOP_RELEASE)
+# the project's own checks on the final databases, and on the sign-off runs
 CHECKS_LAYOUT := \
-  "$(PYTHON) scripts/scan_shift.py --top-netlist $(CHECKED_TOP)/6_final.v" \
-  "$(PYTHON) scripts/reset_xsim.py --rtl-dir $(ECO_RTL) --top-netlist $(ECO_SYNTH) --bench $(ECO_TB)/reset_xsim_tb.sv" \
-  "$(PYTHON) scripts/result_latency.py --rtl-dir $(ECO_RTL)" \
-  "env TOP_NETLIST=$(CHECKED_TOP)/6_final.v TOP_SPEF=$(CHECKED_TOP)/6_final.spef scripts/flat_timing.sh" \
-  "env TOP_NETLIST=$(CHECKED_TOP)/6_final.v TOP_SPEF=$(CHECKED_TOP)/6_final.spef scripts/view_timing.sh" \
+  "$(PYTHON) scripts/scan_shift.py" \
+  "$(PYTHON) scripts/reset_xsim.py" \
+  "$(PYTHON) scripts/result_latency.py" \
+  "scripts/flat_timing.sh" \
+  "scripts/view_timing.sh" \
   "env LEVEL=cws_partition ODB=$(PARTITION_FINAL)/6_final.odb SPEF=$(PARTITION_FINAL)/6_final.spef openroad -no_init -exit scripts/clock_tree.tcl" \
-  "env LEVEL=cws_top ODB=$(CHECKED_TOP)/6_final.odb SPEF=$(CHECKED_TOP)/6_final.spef openroad -no_init -exit scripts/clock_tree.tcl" \
-  "env ODB=$(CHECKED_TOP)/6_final.odb SPEF=$(CHECKED_TOP)/6_final.spef openroad -no_init -exit scripts/broadcast.tcl" \
-  "env PARTITION=$(PARTITION_FINAL)/6_final.v TOP=$(CHECKED_TOP)/6_final.v tclsh scripts/slvt_share.tcl" \
+  "env LEVEL=cws_top ODB=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL)/6_final.spef openroad -no_init -exit scripts/clock_tree.tcl" \
+  "env ODB=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL)/6_final.spef openroad -no_init -exit scripts/broadcast.tcl" \
+  "env PARTITION=$(PARTITION_FINAL)/6_final.v TOP=$(TOP_FINAL)/6_final.v tclsh scripts/slvt_share.tcl" \
   "env LEVEL=cws_partition STAGE=route ODB=$(PARTITION_FINAL)/6_final.odb CONFIG=flow/cws_partition/config.mk openroad -no_init -exit scripts/check_floorplan.tcl" \
-  "env LEVEL=cws_top STAGE=route ODB=$(CHECKED_TOP)/6_final.odb CONFIG=flow/cws_top/config.mk openroad -no_init -exit scripts/check_floorplan.tcl"
+  "env LEVEL=cws_top STAGE=route ODB=$(TOP_FINAL)/6_final.odb CONFIG=flow/cws_top/config.mk openroad -no_init -exit scripts/check_floorplan.tcl"
 CHECKS_SIGNOFF := \
-  "$(PYTHON) scripts/ir_maps.py --out build/ir_maps build/signoff/cws_partition build/signoff/cws_top-apb_eco" \
-  "$(PYTHON) scripts/sram_power.py build/signoff/cws_partition build/signoff/cws_top-apb_eco"
+  "$(PYTHON) scripts/ir_maps.py --out build/ir_maps build/signoff/cws_partition build/signoff/cws_top" \
+  "$(PYTHON) scripts/sram_power.py build/signoff/cws_partition build/signoff/cws_top"
 
 # $(call run_checks,CHECKS)
 run_checks = failed=0; count=0; for check in $(1); do \
@@ -270,14 +240,12 @@ signoff:
 # A release from a clean checkout: the sign-off run, the hand-off views, then
 # the release bars at both levels, where nothing may be open. The release runs
 # write into folders of their own, so the sign-off runs stay for the checks.
-RELEASE_CONFIGS := cws_partition cws_top_apb_eco
-
 release:
 	@failed=0; \
 	$(MAKE) signoff || failed=1; \
 	$(MAKE) views || failed=1; \
-	for config in $(RELEASE_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out build/release/$$config || failed=1; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out build/release/$$level || failed=1; \
 	done; \
 	test $$failed -eq 0
 

@@ -8,7 +8,11 @@ simulation of the implementation added R-16. The input register that the
 top's first routed timing called for (R-17) changed the architecture, so the
 changed plan was reviewed the same way, which added R-18 and R-19. The
 functional ECO after release 1.2, which refuses unmapped APB offsets, was
-reviewed the same way before it was written, which added R-20 to R-24. Each row below is a fault that
+reviewed the same way before it was written, which added R-20 to R-24. That
+ECO was made once, at commit ``53c6a14`` (run t22). Release 1.3 carries the
+change in the sources instead and is laid out by a new run of the flow, so
+R-20 to R-22 and R-24 record the ECO's method as it was checked in that run,
+and R-23 is checked on the delivered design. Each row below is a fault that
 was shown with a failing case, the fix taken into the plan and the
 specification, and the bench run or implementation run that shows it fixed.
 Bench runs are named by their plusarg (``+test=NAME``).
@@ -259,7 +263,7 @@ Bench runs are named by their plusarg (``+test=NAME``).
        synchroniser holds the slave, and a refused access completes like a
        plain one. The bench checks ``apb_pslverr`` and ``apb_prdata`` in the
        cycle in which ``apb_pready`` is high.
-     - ``reset_apb`` on the patched sources, RTL and both netlists: unmapped
+     - ``reset_apb`` on the RTL and both netlists: unlisted
        reads and writes as the first transfer set up 0, 1 and 2 cycles after
        ``presetn`` rises, each completing in the cycles that a ``CTRL`` read
        takes there

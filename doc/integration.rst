@@ -7,28 +7,22 @@ an SDC for each mode. It contains four copies of the hardened partition
 the chip can be timed flat. Ports, registers and the stream formats are in
 :doc:`interface`; the behaviour behind them is in :doc:`specification`.
 
-From release 1.3 the top is a functional ECO of release 1.2's routed top, in
-which an APB access to a word that the register map does not list is refused
-with ``apb_pslverr``. Its views are written from the ECO's database (flow
-variant ``apb_eco``). Its ports, pins, outline, placement, clock tree and
-every wire outside the APB registers' 73 changed nets are release 1.2's, so
-the figures below that were measured on release 1.2's top hold for it unless
-the run record of the ECO (run t22) gives another. The partition is release
-1.2's.
-
 Clocks and resets
 -----------------
 
 ``clk`` runs at 0.892 ns (1.121 GHz) and ``pclk`` at 10 ns. They are
 asynchronous to each other, and the block synchronises every crossing itself,
-so the chip needs no relation between them. In scan shift both run at 10 ns.
+so the chip needs no relation between them, apart from the limit on
+``presetn`` against a pending ``COMMIT`` or ``CB_WRITE`` (interface, requests
+that meet). In scan shift both run at 10 ns.
 
 ``rst_n`` and ``presetn`` may be asserted and released at any time, each alone
-or together, with no clock running. Each is synchronised inside the block. The
-block raises ``s_axis_tready`` after the fifth ``clk`` edge that follows the
-release of ``rst_n``, and ``apb_pready`` can complete an access from the third
-``pclk`` edge after the release of ``presetn``. Until then both are low. What
-each reset alone does is in the specification under clocks, resets and test.
+or together, with no clock running (that limit apart). Each is synchronised
+inside the block. The block raises ``s_axis_tready`` after the fifth ``clk``
+edge that follows the release of ``rst_n``, and ``apb_pready`` can complete
+an access from the third ``pclk`` edge after the release of ``presetn``.
+Until then both are low. What each reset alone does is in the specification
+under clocks, resets and test.
 
 Placement of the partitions
 ---------------------------
@@ -763,9 +757,10 @@ checks stay active, so the chain ends keep real budgets. Chains 0 to 31 pass
 from the block's ports straight to the partitions' pins with buffers only,
 which is why their outside budget is 200 ps and not the stream's 400. Run t03
 was timed with 400 ps on those ports, and flat timing then found the chain
-ends through the east partitions 69.9 ps short at SS. The budgets above are
-in the top's functional constraints since then, and no finished run has
-timed them yet.
+ends through the east partitions 69.9 ps short at SS. The budgets above have
+been in the top's functional constraints since then, and every routed run
+after t03 has timed them, the signed-off runs included, such as t21 (the
+release 1.2 sign-off).
 
 The resets are asynchronous. The assertion of ``rst_n`` is bounded by one
 ``clk`` period to every register it reaches, and by one period to

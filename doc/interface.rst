@@ -264,11 +264,8 @@ so it completes at the fourth edge.
 Address bits 1:0 are ignored, so each register answers at all four byte
 addresses of its word. An access to a word that the map does not list
 (0x00C, 0x028 to 0x0FC, and 0x190 to 0xFFC) is refused: it completes with
-``apb_pslverr`` high, reads 0 and changes nothing. It completes in the same
-cycle as an access to a listed register would, also when it is the first
-transfer after ``presetn``. Release 1.2 completed such accesses without an
-error. ``COMMIT`` and ``CB_WRITE`` are listed, so a read of either returns 0
-without an error.
+``apb_pslverr`` high, reads 0 and changes nothing. ``COMMIT`` and
+``CB_WRITE`` are listed, so a read of either returns 0 without an error.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -297,7 +294,7 @@ without an error.
    * - 0x014 to 0x020
      - ``CB_DATA0`` to ``CB_DATA3``
      - RW
-     - weights of the row: ``CB_DATAk`` bits ``8*j+6:8*j`` hold the weight of pixel ``4*k+j``; other bits read 0
+     - weights of the row: ``CB_DATAk`` bits ``8*j+6:8*j`` hold the weight of pixel ``4*k+j``
    * - 0x024
      - ``CB_WRITE``
      - WO
@@ -307,7 +304,10 @@ without an error.
      - RW
      - bits 15:0: staged rate cost of candidate ``i``, i = 0 to 35
 
-Every register resets to 0 on ``presetn``.
+Bits that the map does not name read 0 and ignore writes. A write of 0 to
+``COMMIT`` bit 0 does nothing.
+
+Every register resets to 0 on ``presetn``. ``SIZE_ERROR`` is kept.
 
 ``STOPPED`` is the core's stopped flag seen through a synchroniser. It is high
 once the core has seen ``ENABLE`` low, has finished every block it took and
@@ -317,6 +317,10 @@ first beat of the next block may wait in the input register while
 
 ``CORE_RESET`` is high while ``rst_n`` is low and for a few ``pclk`` cycles
 after it is released. It rises with ``rst_n`` falling, with no clock edge needed.
+
+The core's registers reset at ``clk`` edges, so ``STOPPED``, ``SIZE_ERROR``
+and ``COMMIT_PENDING`` can read any value from power-up until ``clk`` has run
+five edges after ``rst_n`` is released.
 
 ``COMMIT_PENDING`` is high from an accepted ``COMMIT`` until the core has taken
 the staged set, and while the core's acknowledge of an earlier commit has not
@@ -353,7 +357,9 @@ following cases.
    * - write ``CB_WRITE`` already under way
      - ``rst_n`` falls before the core has written the row (the row may or may not have been written)
 
-A ``CB_WRITE`` that is refused leaves ``CB_ADDR`` unchanged.
+A ``CB_WRITE`` that is refused leaves ``CB_ADDR`` unchanged. Apart from a
+``CB_WRITE`` already under way, a refused access completes like a plain
+register access, a refused ``CB_WRITE`` included.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -373,11 +379,13 @@ Requests that meet
    * - ``RATE[i]`` write against a pending commit
      - refused, so the set that the core takes is the one staged when ``COMMIT`` was accepted
    * - ``presetn`` against a pending commit
-     - the request is withdrawn at the first ``pclk`` edge of the reset and the staged set is cleared one ``pclk`` cycle later, so the core either takes the whole committed set or keeps its old one
+     - the request is withdrawn at the first ``pclk`` edge of the reset and the staged set is cleared one ``pclk`` cycle later, so the core either takes the whole committed set or keeps its old one. This holds while ``clk`` runs at least three times as fast as ``pclk``, from the fall of ``presetn`` until two ``pclk`` edges after its rise. With a slower or stopped ``clk``, the core can take a cleared or mixed set or row, or keep a withdrawn commit and take it in place of the next one.
    * - ``presetn`` against a ``CB_WRITE`` under way
-     - the access ends without completing; the row data are held one ``pclk`` cycle after the request is withdrawn, so the row is either written whole or not at all
+     - the access ends without completing; the row data are held one ``pclk`` cycle after the request is withdrawn, so the row is either written whole or not at all. This holds while ``clk`` runs at least three times as fast as ``pclk``, from the fall of ``presetn`` until two ``pclk`` edges after its rise. With a slower or stopped ``clk``, the core can take a cleared or mixed set or row, or keep a withdrawn commit and take it in place of the next one.
    * - ``rst_n`` against a pending commit
      - the request is dropped and ``COMMIT_DROPPED`` is set; the core's sets are cleared to 0
+   * - malformed block against a ``SIZE_ERROR`` clear
+     - either order; every later read agrees
    * - ``s_axis`` beat in the cycle ``rst_n`` falls
      - not accepted (``s_axis_tready`` is already low)
    * - ``rst_n`` against a beat waiting in the input register

@@ -30,19 +30,3 @@ cws_top,setup_slack_ns,0.009335
 cws_top,synth_cells,14857
 cws_top,timed_endpoints,21060
 cws_top,wire_length_um,356329
-cws_top-apb_eco,bench_pixels_per_kilocycle,1777.78
-cws_top-apb_eco,bench_steady_from_ns,9973
-cws_top-apb_eco,bench_steady_to_ns,21661.8
-cws_top-apb_eco,cell_area_um2,3297.79
-cws_top-apb_eco,core_area_um2,153732
-cws_top-apb_eco,die_area_um2,153792
-cws_top-apb_eco,excepted_endpoints,11667
-cws_top-apb_eco,exceptions,22
-cws_top-apb_eco,hold_slack_ns,0.008249
-cws_top-apb_eco,max_delays_ns,10.892
-cws_top-apb_eco,period_ns,0.892
-cws_top-apb_eco,power_mw,232.111
-cws_top-apb_eco,setup_slack_ns,0.009902
-cws_top-apb_eco,synth_cells,14905
-cws_top-apb_eco,timed_endpoints,21060
-cws_top-apb_eco,wire_length_um,356958

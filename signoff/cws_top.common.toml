@@ -48,8 +48,14 @@ reason = "no register stores these bits: the codebook window words hold 7-bit we
 # crossings between clk and pclk, by the specification's clocks, resets and test
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.commit_req_q", "u_apb_regs.enable_q", "u_apb_regs.size_clear_q", "u_apb_regs.size_error_q", "u_apb_regs.window_req_q", "u_codebook.window_ack_o", "u_sequencer.commit_ack_o", "u_sequencer.stopped_o"]
-reason = "single control bits and four-phase requests and acknowledges, each through a two-stage synchroniser behind cws_sync"
+from = ["u_apb_regs.commit_req_q", "u_apb_regs.window_req_q"]
+gated_by = ["u_apb_regs.u_core_reset_sync.stage_q"]
+reason = "four-phase requests through a two-stage synchroniser behind cws_sync, cleared by the core reset as pclk sees it, so that a core that leaves a short rst_n before the request is withdrawn does not take it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.enable_q", "u_apb_regs.size_clear_q", "u_apb_regs.size_error_q", "u_codebook.window_ack_o", "u_sequencer.commit_ack_o", "u_sequencer.stopped_o"]
+reason = "single control bits and four-phase acknowledges, each through a two-stage synchroniser behind cws_sync"
 
 [[crossing]]
 scheme = "reset"
