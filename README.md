@@ -219,16 +219,6 @@ Open:
 
 Known weaknesses found by the mutation runs and by reading the design:
 
-- the ECO's cone patch takes a routed net for a patched one when both
-  compute the same function of the same registers and ports on 16,384
-  random values; that is not a proof, and two functions that differ only on
-  rarer values would still match. `equiv` proves the result, and it failed
-  once in t22 when matches needed the function alone;
-- the ECO's routing session holds every other net as a special net, and
-  how far the router checks a new wire against special wires (end-of-line
-  and corner rules) has not been read; sign-off's `routing` and `drc` judge
-  the result;
-
 - the partition clamps a forward weight above 16 that the top has already
   clamped, so mutants of that clamp cannot be seen from the ports;
 - the top does not read the partitions' `result_slot`, so its mutants survive;
@@ -240,6 +230,20 @@ Known weaknesses found by the mutation runs and by reading the design:
   bits 21 to 23 are always zero;
 - the 8-lane build is a functional build only: its second-half SATD stage
   does not meet 0.892 ns.
+- on the 8- and 32-lane builds the bench's `mixed` and `commit` runs fail,
+  and at 8 lanes `workload` too, before and after release 1.3's repairs
+  alike: `mixed` expects the 16-lane slot timing (for example 303 edges
+  from a slot's last beat to its first result, where 8 lanes give 302),
+  `commit` expects the new rate set from the same result on (at 8 lanes
+  results 32 to 34 still carry the old set's winner), and `workload`
+  measures 888.9 pixels per 1,000 cycles at 8 lanes, half the 16-lane
+  figure, as the specification's 9,216/lanes cycles per 16x16 block gives.
+  Only `ties` and `sizes` are part of the lane check (`scripts/lanes_ties.sh`);
+  whether the `commit` misses are in the bench's expectation or in the
+  design at those lane counts has not been settled;
+- the sign-off bench's mutant draw on release 1.3's sources leaves one
+  survivor, `load_weight_q[1]` stuck at 0 in the partition's clamp of a
+  weight that the top has already clamped (the first weakness above);
 - the reset_apb run does not see a design that clears the staged rate set at
   the same edge as the commit request, because the core copies the frozen set
   as soon as it sees the request; the ordering of the two clears on `presetn`
@@ -296,16 +300,14 @@ by `signoff run --record`.
 `.ci/run` runs it on every landing. It runs three groups side by side, each
 printing its time: the model's tests, the check of the generated bench data
 and `signoff run --only lock,design,bench,coverage,mutants` at both levels;
-the same function sign-off on the functional ECO's patched sources
-(`signoff/cws_top_apb_eco.toml`); the tie rule on the 8- and 32-lane builds
+the tie rule on the 8- and 32-lane builds
 (`scripts/lanes_ties.sh`); and
 `cws_partition` through global placement with the flow's own constraint,
 macro and supply checks, `signoff run --early` on the placed partition and on
 the top's synthesised netlist, and the floorplan and scan targets of the
 placed partition (`scripts/check_floorplan.tcl`, with its own planted-fault
 test). CI's runs on the last landings took 749 s and 1,107 s, within the 20
-minutes aimed at, and a clean clone with the ECO's function sign-off added
-took 819 s (its function group 576 s); from a clean clone of the release 1.0 state with an empty
+minutes aimed at; from a clean clone of the release 1.0 state with an empty
 build folder and an empty HOME, the whole run took 689 s (the flow group
 686 s, the function group 313 s and the lane builds 78 s, side by side).
 The flow group is most of it: the partition's placement and the top's
@@ -325,7 +327,7 @@ placed partition).
 | `constraints/` | SDC for both levels and both modes |
 | `flow/` | the Tcl flow library and each level's setup, floorplan, grid, placement, scan, clock tree and routing files, driven by make over ORFS |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `eco/` | the functional ECO of release 1.3: the source patch, its design file, the stage and its routing, placement and cone scripts |
+| `eco/` | the functional ECO that was first made for the refusal of unlisted APB words (run t22): the source patch, its design file and sign-off configuration, the stage and its routing, placement and cone scripts; outside the build and CI, and runnable at commit `53c6a14` only |
 | `scripts/` | the project's own checks |
 | `runs/` | the table of runs, run records and layout pictures |
 
@@ -347,10 +349,4 @@ minutes (p11 and t20). It runs outside CI. Each level's sign-off run writes its 
 `runs/signoff.csv` (`--record`). `make release` runs `make signoff`, then
 `make views`, then `signoff run --release` at both levels into
 `build/release/`. `make check-tests` runs each project check's
-planted-fault test. Build outputs go to `build/`. From release 1.3, `make
-signoff` also runs the functional ECO on the top's final database
-(`make -C flow -f Makefile -f ../eco/eco.mk apb-eco`, after the patched
-sources' synthesis, `apb-eco-synth`), signs off the ECO's configuration
-with `--record` and release 1.2's top without it, and runs the layout
-checks on the ECO; `make views` and `make release` hand off and judge the
-ECO's top.
+planted-fault test. Build outputs go to `build/`.
