@@ -62,97 +62,141 @@ global_route -start_incremental
 set before [eco_masters]
 
 # Clock trims
-# The reset synchronisers sit 60 um west of the buffer of the spine's latest
-# leaf, and were the last port registers (75.6 ps after the mean at SS in
-# t09). They move to the spine's leaf nearest them (below).
-# The branch behind the delay stages holds the spine's 30 latest registers
-# (604 to 616 ps at SS in t10, 101.8 ps of skew in t09 without the trims);
-# its second delay stage is taken out, so that they come about 50 ps earlier,
-# nearer the mean. u_sequencer/cand[1] lies 56 um from its leaf buffer (79 ps
-# of clock slew at TT) and moves to the leaf beside it. The repairs below
-# then see the moved clocks.
+# Each trim answers a tree that the clock script built on an earlier
+# placement, so each first looks whether its case is in this tree.
+# - The branch behind two delay stages held the spine's 30 latest registers
+#   (604 to 616 ps at SS in t10, 101.8 ps of skew in t09); its second stage
+#   is taken out, so that they come about 50 ps earlier.
+# - The reset synchronisers were the last port registers (75.6 ps after the
+#   mean at SS in t09) on a leaf of their own fed over a 130 um wire (t14,
+#   t16). They hang on the spine's leaf nearest them unless they are on a
+#   leaf within 50 um already.
+# - A spine register more than 50 um from its leaf buffer (u_sequencer/cand[1],
+#   56 um, 79 ps of clock slew at TT in t10) moves to the nearest leaf.
+# The repairs below then see the moved clocks. The nets that the trims change
+# are made anew, so that the extraction read below leaves them to the
+# placement estimate instead of giving them the wires of their old pins.
 set block [ord::get_db_block]
 proc db_inst {name} { return [sta::sta_to_db_inst [get_cells $name]] }
 proc db_net {pin} { return [[sta::sta_to_db_pin [get_pins $pin]] getNet] }
+proc clock_driver {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc distance_um {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc nearest_leaf {inst} {
+  set best NULL
+  set best_distance 1e9
+  foreach leaf [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_*_clk_regs [$leaf getName]]} continue
+    set distance [distance_um $inst $leaf]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+proc on_near_leaf {inst} {
+  set leaf [clock_driver $inst]
+  return [expr {$leaf ne "NULL" && [string match clkbuf_leaf_*_clk_regs [$leaf getName]]
+    && [distance_um $inst $leaf] <= 50}]
+}
+set trimmed {}
+set old_clock_nets {}
 
-# The nets that the trims change are made anew, so that the extraction read
-# below leaves them to the placement estimate instead of giving them the
-# wires of their old pins.
+# delay stages
 set delay_stage clkbuf_1_0_0_clk_regs_repeater_1_out_leaf_delay
-set first [db_inst ${delay_stage}_0]
-set old_branch [[$first findITerm Y] getNet]
-set branch_net [odb::dbNet_create $block clk_late_branch]
-$branch_net setSigType CLOCK
-[$first findITerm Y] disconnect
-[$first findITerm Y] connect $branch_net
-# The reset synchronisers hang on the spine's leaf nearest them,
-# clkbuf_leaf_3_clk_regs (44 um east of them), which already clocks
-# u_spine_reset_sync/stage_q[0]. A leaf of their own, fed over a 130 um wire
-# from a tap at the branch's buffer, cost two or three buffer stages on top
-# of the branch: without a repeater the wire alone took 36.6 ps and reached
-# the leaf with 116.9 ps of slew at SS (t14, setup -5.0 ps from the
-# synchronisers); with one, the tap, the repeater and the leaf took 139 ps
-# after the branch's buffer, and the synchronisers came 67.9 ps after the
-# mean of the port registers at SS against 44.6 (t16). The leaf's output
-# net is made anew, so that it keeps the placement estimate.
-set sync_leaf [db_inst clkbuf_leaf_3_clk_regs]
-set old_leaf_net [[$sync_leaf findITerm Y] getNet]
-set reset_net [odb::dbNet_create $block clk_reset_sync_leaf]
-$reset_net setSigType CLOCK
-foreach iterm [$old_leaf_net getITerms] {
-  $iterm disconnect
-  $iterm connect $reset_net
+if {[llength [get_cells -quiet ${delay_stage}_1]]} {
+  set first [db_inst ${delay_stage}_0]
+  set old_branch [[$first findITerm Y] getNet]
+  set branch_net [odb::dbNet_create $block clk_late_branch]
+  $branch_net setSigType CLOCK
+  [$first findITerm Y] disconnect
+  [$first findITerm Y] connect $branch_net
+  lappend trimmed $first
+  set second [db_inst ${delay_stage}_1]
+  set second_out [[$second findITerm Y] getNet]
+  foreach iterm [$second_out getITerms] {
+    if {[$iterm getInst] eq $second} continue
+    $iterm disconnect
+    $iterm connect $branch_net
+    lappend trimmed [$iterm getInst]
+  }
+  foreach iterm [$second getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $second
+  foreach net [list $second_out $old_branch] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+  }
+} else {
+  utl::info FLW 966 "no ${delay_stage}_1 in this tree; its branch is left as built"
 }
-if {[$old_leaf_net getWire] ne "NULL"} {
-  odb::dbWire_destroy [$old_leaf_net getWire]
-}
-odb::dbNet_destroy $old_leaf_net
 
+# reset synchronisers
 set reset_flops [lmap name {u_core_reset_sync/stage_q[0]$_DFF_PN0_ u_core_reset_sync/stage_q[1]$_DFF_PN0_
     u_spine_reset_sync/stage_q[1]$_DFF_PN0_} { db_inst $name }]
-set trimmed [concat $reset_flops [list $first $sync_leaf [db_inst clkbuf_1_0_0_clk_regs]]]
-set old_clock_nets {}
-foreach flop $reset_flops {
+if {![on_near_leaf [lindex $reset_flops 1]]} {
+  set sync_leaf [nearest_leaf [lindex $reset_flops 1]]
+  set old_leaf_net [[$sync_leaf findITerm Y] getNet]
+  set reset_net [odb::dbNet_create $block clk_reset_sync_leaf]
+  $reset_net setSigType CLOCK
+  foreach iterm [$old_leaf_net getITerms] {
+    $iterm disconnect
+    $iterm connect $reset_net
+  }
+  if {[$old_leaf_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$old_leaf_net getWire]
+  }
+  odb::dbNet_destroy $old_leaf_net
+  lappend trimmed {*}$reset_flops $sync_leaf
+  foreach flop $reset_flops {
+    set clock [$flop findITerm CLK]
+    lappend old_clock_nets [$clock getNet]
+    $clock disconnect
+    $clock connect $reset_net
+  }
+  utl::info FLW 967 "reset synchronisers moved to [$sync_leaf getName]"
+} else {
+  utl::info FLW 967 [format "reset synchronisers on %s, %.1f um away; left" \
+    [[clock_driver [lindex $reset_flops 1]] getName] [distance_um [lindex $reset_flops 1] [clock_driver [lindex $reset_flops 1]]]]
+}
+
+# spine registers far from their leaf
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ *DF*"] -filter "lib_pin_name == CLK"] {
+  set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set leaf [clock_driver $flop]
+  if {$leaf eq "NULL" || ![string match clkbuf_leaf_*_clk_regs [$leaf getName]] || [distance_um $flop $leaf] <= 50} continue
+  if {$flop in $trimmed} continue
+  set near [nearest_leaf $flop]
+  if {$near eq $leaf} continue
   set clock [$flop findITerm CLK]
   lappend old_clock_nets [$clock getNet]
   $clock disconnect
-  $clock connect $reset_net
+  $clock connect [[$near findITerm Y] getNet]
+  lappend trimmed $flop
+  utl::info FLW 968 [format "%s: %.1f um from %s; moved to %s" [$flop getName] [distance_um $flop $leaf] \
+    [$leaf getName] [$near getName]]
 }
-
-# The second delay stage: its load moves to the first stage's output
-set second [db_inst ${delay_stage}_1]
-set second_out [[$second findITerm Y] getNet]
-foreach iterm [$second_out getITerms] {
-  if {[$iterm getInst] eq $second} continue
-  $iterm disconnect
-  $iterm connect $branch_net
-  lappend trimmed [$iterm getInst]
-}
-foreach iterm [$second getITerms] {
-  if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-    $iterm disconnect
-  }
-}
-odb::dbInst_destroy $second
-foreach net [list $second_out $old_branch] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  odb::dbNet_destroy $net
-}
-
-set cand [db_inst {u_sequencer/cand[1]$_SDFFE_PN0P_}]
-set clock [$cand findITerm CLK]
-lappend old_clock_nets [$clock getNet]
-$clock disconnect
-$clock connect [db_net clkbuf_leaf_4_clk_regs/Y]
-lappend trimmed $cand
 foreach net [lsort -unique $old_clock_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-
 
 
 # Ports that reach a clock gate's enable, timed against the block's mean
