@@ -421,3 +421,23 @@ blank until a run reaches global and detailed routing.
      - 43 (routing check)
      - 23,475 placed
      - :doc:`t22_apb_eco`
+   * - p13
+     - ``cws_partition``
+     - release 1.3's partition, built from the sources (unchanged since release 1.2): sign-off PASS, 28 checks, identical to p12; release run PASS, 29 checks
+     - +19.96
+     - 0
+     - +6.82
+     -
+     - 0
+     - 55.1% routed, SLVT 23.2%
+     - :doc:`t23_release`
+   * - t23
+     - ``cws_top``
+     - release 1.3's sources (refusal of unlisted APB words and four repairs), built from synthesis to route; sign-off of the routed database before its closing ECO: setup, hold, slew and port skew miss; closing ECO not finished
+     - -50.4 (before the closing ECO)
+     - not read
+     - -25.3 (FF, before the closing ECO)
+     -
+     - 0 (detailed route)
+     - 14,863 cells after synthesis
+     - :doc:`t23_release`

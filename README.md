@@ -12,122 +12,94 @@ three 256x128 SRAMs, the result collector and the APB registers.
 
 ![cws_top after routing and its closing ECO, run t21 (make release at 4af1bd1), signed off in the same run; release 1.2](runs/pictures/cws_top_route_t21.png)
 
-## Release 1.3: unmapped APB words refused
+## Release 1.3
 
-In release 1.2 an APB read or write of a word that the register map does
-not list (0x00C, 0x028 to 0x0FC, 0x190 to 0xFFC) completed without an error,
-so a driver that used a wrong offset was never told. In release 1.3 such an
-access completes with `apb_pslverr` high, reads 0 and changes nothing, with
-the same timing as a plain access (interface, APB registers). Only
-`cws_apb_regs` changes, and no register is added.
+Release 1.3 changes `cws_top` alone. The partition's sources are release
+1.2's, and its rebuild repeats release 1.2's figures exactly (p13).
 
-The change is a functional ECO on release 1.2's routed top, so that the
-released layout stays as it was signed off:
+- An APB read or write of a word that the register map does not list
+  (0x00C, 0x028 to 0x0FC, 0x190 to 0xFFC) completes with `apb_pslverr`
+  high, reads 0 and changes nothing, with the timing of a plain access
+  (interface, APB registers). Release 1.2 completed it without an error.
+- Four faults are repaired, each with a bench case that fails on the
+  sources before the repair and passes after it, at 8, 16 and 32 lanes:
+  - `cws_stream_distributor`: a header of another size that came as the
+    sequencer took the previous batch was written into the bank being
+    taken, and a one-beat block that ended in that cycle was lost. Such a
+    header now waits until the bank has been searched, and the block is
+    counted (`malformed` run, and a seeded random sequence of whole and
+    one-beat blocks in `backpressure`).
+  - `cws_stream_distributor`: the end-of-batch flag of a one-beat block
+    whose header waited was lost when the next block followed at once. It
+    now closes the batch at the next header, and that header stays in the
+    input register while the closed batch waits (`malformed`).
+  - `cws_apb_regs`: `presetn` cleared `SIZE_ERROR` after an odd number of
+    earlier clears. The clear's toggle now follows `rst_n` (`reset_apb`).
+  - `cws_apb_regs`: a pending commit survived an `rst_n` pulse shorter than
+    about one `pclk` period. The commit and window requests into the core
+    are now masked by the core reset as `pclk` sees it (`commit`).
 
-- The released RTL, bench and flow scripts are unchanged, and `make` still
-  rebuilds release 1.2's databases. The RTL, model and bench changes are
-  `eco/apb_unmapped.patch`, which `make` applies to a copy of the sources
-  (`build/apb_eco/src`). That copy is synthesised in a work tree of its own
-  (`build/flow_apb_eco`), as the reference of equivalence only.
-- The stage (`eco/eco.tcl`, flow variant `apb_eco`, 8 threads) starts from
-  the final database of the top's closing ECO. `eco/cone_patch.py` finds
-  the registers whose next state the patched synthesis changes
-  (`pslverr_o` and `write_q`, which share the refusal term) and copies their
-  fan-in cones, cut wherever a routed net already computes the same
-  function of the same registers and ports (found by simulation on random
-  values, and proved afterwards by `equiv`). The old cones' gates that then
-  drive nothing are removed.
-- The new cells take free sites beside the APB registers that no other
-  net's M1 or M2 crosses. The ECO's nets are routed in a session of their
-  own in which every other signal net is held as a special net, and their
-  wires are replayed into the base's database. The stage writes every net's
-  wiring before and after and fails if any other net's differs, and it has no
-  router retry.
-- Its sign-off configuration (`signoff/cws_top_apb_eco.toml`, name
-  `cws_top-apb_eco`) includes the same locked `cws_top` limits and a
-  `[frozen]` table that starts from the base database and keeps placement,
-  clock tree, pins, pin order, outline and the wires of M1 to M7 and V1 to
-  V6, with `except` naming only the ECO's nets and the gates that it
-  removes. `equiv` reads the patched synthesis, `rtl` the patched RTL, and
-  the patched bench runs on both netlists.
-- The views, the project's layout checks and the four-state reset simulation
-  read the ECO's variant and the patched sources. Release 1.2's top is
-  signed off again beside it, without `--record`, so that its record check
-  holds the rebuilt base to t21's figures. CI runs the function sign-off of
-  the patched sources as well as the released ones.
+The refusal was first built as a functional ECO on release 1.2's routed top
+(run t22), which failed sign-off's routing and DRC on spacing between its
+new wires and held nets. The repairs change the distributor's control
+logic as well, so release 1.3 is a new run of the flow from the sources
+instead (t23). The ECO's scripts, patch, design file and sign-off
+configuration stay in `eco/`, outside the build and CI; they run at commit
+`53c6a14` (`make -C flow -f Makefile -f ../eco/eco.mk apb-eco`).
 
-Run t22 (`runs/t22_apb_eco.rst`) made the ECO on the databases of the
-release build of p12 and t21, in one working build folder. The stage added
-33 gates and removed 12, moved no cell and routed 79 nets, and every other
-net's wiring came out as it was. In the ECO's sign-off run `frozen` passed
-on every kept item and layer (`cells_added` 33, `cells_removed` 12,
-`cells_moved` 0, `nets_rerouted` 91), `equiv` proved every register's next
-state against the patched synthesis, `rtl` passed, the patched bench passed
-on both netlists (`gatesim` 24 of 24), and timing, clocks, electrical, grid,
-IR drop and LVS passed. `routing` failed on 43 corner-spacing and
-end-of-line violations between the ECO's new wires and neighbouring nets,
-and `drc` on the same spots in the GDS (36). The run is therefore
-not signed off, and the miss stands in `signoff/pending`. All 11 project
-checks of the layouts passed on the ECO's variant and the patched sources
-(flat timing: setup +9.9 ps at SS, hold +11.8 ps at SS and +6.8 ps at FF),
-and `make views` built and checked every view from it.
+### Sign-off of release 1.3
 
-The ECO's 79 nets, drawn in colour over the merged GDS of t22 around the
-APB registers (`$PYTHON_EXE scripts/gds_picture.py ... --box 124 182 160 214
---nets` with the stage's net list), and the merged GDS of release 1.2 with
-the partitions in place (t21):
+The partition of release 1.3 is release 1.2's. Built again from the
+sources (run p13, `runs/t23_release.rst`) it repeats p12 exactly, and its
+sign-off run with `--record` and its release bars both pass:
 
-![the ECO's nets in colour over release 1.2's layout, run t22](runs/pictures/cws_top_apb_eco_t22.png)
+    SIGNOFF PASS cws_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cws_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-![merged GDS of release 1.2 with the partitions drawn in place, run t21](runs/pictures/cws_top_gds_t21.png)
+The top of release 1.3 (run t23) is routed from the repaired sources, but
+it is **not signed off**. Its function sign-off passes (lock, design, bench
+with the new cases, coverage, mutants 2 of 2 items). Sign-off of its routed
+database before the closing ECO passes equivalence, `rtl`, the bench on the
+netlists' runs so far, LVS, the grid and IR drop, and misses setup
+(-50.4 ps at SS on the load bus), hold (-25.3 ps at FF on 970 of the
+partitions' `load_data` endpoints), slew (535 ps against 320 ps on the load
+registers' inputs) and the port registers' skew (45.5 ps against 44.6 ps).
+These stand in `signoff/pending`. The closing ECO, whose clock trims now
+look for their case in the tree, repaired them in its own session
+(setup +8.1 ps, hold +15.0 ps, 299 hold buffers) but had not finished
+routing when the run had to stop, so it has no verdict yet. The top's
+figures in `runs/signoff.csv` and in the table below are still release
+1.2's (t21). Release 1.3 is declared only after one `make release` of the
+commit that holds the repairs passes at both levels.
 
-Release 1.3 is not declared: its routing has to be mended first, and one
-`make release` of the commit that holds the mended ECO, from an empty build
-folder, has to pass the release bars. Until then release 1.2 (below) is the
-signed-off release.
+The routed top of t23 before its closing ECO:
 
-## Release 1.2 sign-off
+![cws_top of release 1.3's sources after routing, before its closing ECO, run t23](runs/pictures/cws_top_route_base_t23.png)
 
-`make release` at commit `4af1bd1`, in a fresh clone with an empty build
-folder, built both levels from the sources to GDS and signed them off in
-one uninterrupted invocation (runs p12 and t21, `runs/t21_release.rst`).
-Its `make signoff` took 3 h 15 min on a 15-core machine and ended with:
+## Release 1.2
+
+Release 1.2 is commit `3a33889`. `make release` of `4af1bd1` (which
+differs from it only in run records, pictures and documentation), in a
+fresh clone with an empty build folder, built both levels from the
+sources and signed them off in one invocation (runs p12 and t21,
+`runs/t21_release.rst`, 4 h 14 min):
 
     SIGNOFF PASS cws_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cws_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
-and all 13 project checks passing. `lock` is not applicable in a clone
-without the locked limits beside it; the working checkout's `signoff lock`
-passes. The same invocation then built the hand-off views (`make views`,
-its checks passing) and ran the release bars at both levels:
-
-    SIGNOFF PASS cws_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS cws_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
-
-with the record check comparing each figure with `runs/signoff.csv`. The
-whole `make release` exited with status 0 after 4 h 14 min.
-
-The figures repeat those of p11 and t20 (`runs/t20_signoff.rst`) to the
-last digit, so `runs/signoff.csv`, which this run's `--record` rewrote, is
-unchanged. The flow repeats exactly at its pinned thread counts, here on a
-different machine from the one that built p09 and t18. Release 1.2 is
-commit `3a33889`; it differs from `4af1bd1` only in run records, pictures and
-documentation.
-
-`signoff/pending` is empty. Release 1.0 (`make release` at `2131313`,
-runs p08 and t16, `runs/t16_release.rst`) was not signed off: its top
-failed `clocks` on the reset synchroniser, 67.9 ps from the port registers'
-mean against 44.6 ps. The closing ECO of `71e940b` hangs the synchronisers
-on the spine's nearest leaf, and in t21 every port register is within
-37.4 ps. Release 1.1 (`4af1bd1`) was signed off on databases built in an
-earlier invocation than its sign-off runs (p11 and t20). The RTL is frozen
-at commit `befe5fc`.
+with all 13 project checks passing, the views built and the release bars
+passing at both levels (28 and 30 checks). Release 1.0 (`2131313`, runs
+p08 and t16) was not signed off: its top failed `clocks` on the reset
+synchroniser. Release 1.1 (`4af1bd1`) was signed off on databases built in
+an earlier invocation than its sign-off runs (p11 and t20).
 
 ## Targets and results
 
-Figures are from the runs p12 and t21 (`make release` at commit
-`4af1bd1` from an empty build folder) unless another run is named
-(`runs/table.rst`); p11 and t20 gave the same figures. Timing is sign-off's, with extracted parasitics, 5%
+Figures are release 1.2's, from the runs p12 and t21 (`make release` at
+commit `4af1bd1` from an empty build folder) unless another run is named
+(`runs/table.rst`); p11 and t20 gave the same figures, and p13 repeats the
+partition's. Release 1.3's top (t23) is not signed off yet, so its figures
+are not in this table. Timing is sign-off's, with extracted parasitics, 5%
 OCV, 10% on the SRAMs and 27 ps of setup uncertainty. Figures that rest on
 the typical-only SRAM views (power, IR drop, paths through an SRAM) are
 estimates.
@@ -194,28 +166,27 @@ Closed in this state of the repository:
   reset, result latency, view timing and the floorplan check at route;
 - `make views` in the same `make release` (t21), every view built and its
   checks passing;
-- the functional ECO of release 1.3 (t22): the interface, the patch of RTL,
-  model, bench and four-state reset bench (each failing on release 1.2's
-  RTL), the patched synthesis in its own work tree, the ECO stage with its
-  wire comparison, its own sign-off configuration with `[frozen]` and its
-  targets, its sign-off run with every check but `routing` passing (t22),
-  the 11 layout checks and the views on the ECO, and CI's function sign-off
-  of the patched sources.
+- release 1.3's sources: the refusal of unlisted APB words in the RTL,
+  model and bench, and the four repairs of the distributor and the APB
+  registers, each with bench cases that fail before the repair at 8, 16
+  and 32 lanes and pass after it; the top's function sign-off passes on
+  them (t23);
+- release 1.3's partition: `SIGNOFF PASS` and the release bars (p13);
+- the functional ECO that first carried the refusal (t22), kept in `eco/`
+  and runnable at `53c6a14`; it failed routing and DRC on spacing between
+  its new wires and held nets, and release 1.3 no longer uses it.
 
 Open:
 
-- the ECO's routing and DRC (`signoff/pending`): 43 corner-spacing and end-of-line
-  violations between its new wires and neighbouring nets in t22, because
-  its routing session holds the other nets as special wires, which the
-  router does not hold new wires to those rules against;
-- one `make release` of the commit that holds the ECO, from an empty build
-  folder, with the release bars of `cws_partition` and of the ECO's
-  configuration; release 1.3 is declared only after it, and
-  `runs/signoff.csv` is then recorded from it;
-- the release-1.2 top's own sign-off run beside the ECO (`signoff-top-base`),
-  which holds the rebuilt base to t21's figures, has not run yet.
+- the top of release 1.3 (t23): its closing ECO to a routed database, and
+  its sign-off run, with the setup, hold, slew and port-skew misses that
+  the routed database showed before that ECO (`signoff/pending`);
+- the 13 project checks, `make views` and the release bars on that top, and
+  one `make release` of the commit that holds the repairs, from an empty
+  build folder, which records `runs/signoff.csv` for the top; release 1.3
+  is declared only after it.
 
-`signoff/pending` lists none.
+`signoff/pending` lists the top's setup, hold, slew and port-skew misses of t23 before its closing ECO.
 
 Known weaknesses found by the mutation runs and by reading the design:
 
