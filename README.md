@@ -186,8 +186,6 @@ Open:
   build folder, which records `runs/signoff.csv` for the top; release 1.3
   is declared only after it.
 
-`signoff/pending` lists the top's setup, hold, slew and port-skew misses of t23 before its closing ECO.
-
 Known weaknesses found by the mutation runs and by reading the design:
 
 - the partition clamps a forward weight above 16 that the top has already
