@@ -161,6 +161,8 @@ written::
    PASS  bench        16 of 16 items passed, 1303 s
    PASS  rtl          6 of 6 items passed, 1525 s
    PASS  ir           2 of 2 items passed, 1667 s
+   PASS  routing      6 of 6 items passed, 2022 s
+   PASS  gatesim      24 of 24 items passed, 2260 s
 
 The crossing is the new AND of the ``pclk`` side's core reset with the
 requests. It now has a reset entry with its reason, and ``--only
@@ -190,8 +192,9 @@ session lines::
 Setup repair ended at +8.1 ps and hold repair at +15.0 ps in the session,
 before routing (t21's ECO added 93 hold buffers). Its detailed route met
 ``DRT-1231`` on ``u_apb_regs/gen_rate[1].rate_q[15]``'s ``SE`` pin and
-routed that instance's nets again, and it was still in its first
-optimisation pass when the session had to end, so the closing ECO has no
+routed that instance's nets again, and it was in its second
+optimisation pass (4,532 violations after the first) when the session had
+to end, so the closing ECO has no
 routed database and the top of release 1.3 no sign-off verdict from this
 run.
 
