@@ -333,6 +333,68 @@ foreach name {u_core_reset_sync/stage_q[1]$_DFF_PN0_/CLK u_sequencer/cand[1]$_SD
     [get_property [get_pins $name] arrival_max_rise]]
 }
 
+# Late port registers
+# A port register's clock may lie at most 5% of the period (44.6 ps) from
+# the mean arrival of the clk registers. In t23, eight s_axis_tdata registers
+# at the die's west edge hung on a leaf of the input gate's tree one repeater
+# deeper than its other leaves, 45.4 ps after the mean at SS. A port register
+# more than 38 ps after the mean gets its leaf buffer, and the repeaters that
+# feed only that leaf, swapped to the SLVT cell of the same size, which keeps
+# the footprint and the pins, so that no wire changes. The hold repair below
+# sees the earlier clock.
+set port_skew_trim 38
+set arrivals {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ *DF*"] -filter "lib_pin_name == CLK"] {
+  if {[get_full_name [get_property $pin clocks]] ne "clk"} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set port_flops {}
+foreach port [all_inputs] {
+  if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+  if {[get_full_name $port] in {scan_en scan_mode rst_n presetn}} continue
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    lappend port_flops [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {[get_property $pin is_port]} continue
+    lappend port_flops [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set swapped {}
+foreach name [lsort -unique $port_flops] {
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {![llength $clock_pin] || [get_full_name [get_property $clock_pin clocks]] ne "clk"} continue
+  set late [expr {[get_property $clock_pin arrival_max_rise] - $mean_arrival}]
+  if {$late <= $port_skew_trim} continue
+  utl::info FLW 975 [format "%s: %.1f ps after the mean clk arrival of %.1f ps at slow" $name $late $mean_arrival]
+  set stage [clock_driver [db_inst $name]]
+  while {$stage ne "NULL" && [[$stage getMaster] getName] ne "" && [$stage findITerm A] ne "NULL"} {
+    set master [[$stage getMaster] getName]
+    if {[$stage getName] ni $swapped && [regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} fast_master]} {
+      set fast [[ord::get_db] findMaster $fast_master]
+      if {$fast ne "NULL" && $master ne $fast_master} {
+        $stage swapMaster $fast
+        lappend swapped [$stage getName]
+        # same footprint and pins: not legalised, its nets keep their wires
+        dict set before [$stage getName] $fast_master
+        utl::info FLW 976 "[$stage getName]: $master -> $fast_master"
+      }
+    }
+    # go up only while the stage above drives this stage alone
+    set in_net [[$stage findITerm A] getNet]
+    set above NULL
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isOutputSignal]} { set above [$iterm getInst] }
+    }
+    if {$above eq "NULL" || [llength [$in_net getITerms]] != 2 || [$above findITerm A] eq "NULL"} break
+    set stage $above
+  }
+}
+report_clock_range "after the port-register trim"
+
 # Slew, the partition pins' limit included, then setup and hold
 # The detailed router reroutes nets beside the changed ones, and a long net
 # can come out longer than it was: search_cand[4] (INVx1, 100 um) went from
