@@ -305,34 +305,6 @@ if {[llength $hold_buffers]} {
   utl::info FLW 970 "hold buffers taken out: [join $hold_buffers {, }]"
 }
 
-# Parasitics
-# A net that the ECO changes loses its extracted parasitics, and was then
-# timed without its wire: u_codebook/_450_ drove wedge_mask[80] with 332 ps
-# at SS after t10's ECO, where the session had seen no violation. An
-# estimate from placement is made and the extraction read over it again, so
-# that the nets made anew above keep their estimate, and each net that the
-# repairs change is estimated again from its pins' locations.
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $base/6_final.spef
-}
-report_eco "after the clock trims"
-proc report_clock_range {stage} {
-  set arrivals {}
-  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ *DF*"] -filter "lib_pin_name == CLK"] {
-    lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
-  }
-  set arrivals [lsort -real -index 0 $arrivals]
-  utl::info FLW 971 [format "%s: %d clk register pins, arrival %.1f (%s) to %.1f ps (%s) at slow" $stage \
-    [llength $arrivals] {*}[lindex $arrivals 0] {*}[lindex $arrivals end]]
-}
-report_clock_range "after the clock trims"
-foreach name {u_core_reset_sync/stage_q[1]$_DFF_PN0_/CLK u_sequencer/cand[1]$_SDFFE_PN0P_/CLK
-    u_sequencer/remaining_o[9]$_DFFE_PP_/CLK} {
-  utl::info FLW 965 [format "%s: arrival %.1f ps at slow after the clock trims" $name \
-    [get_property [get_pins $name] arrival_max_rise]]
-}
-
 # Late port registers
 # A port register's clock may lie at most 5% of the period (44.6 ps) from
 # the mean arrival of the clk registers. In t23, eight s_axis_tdata registers
@@ -393,7 +365,35 @@ foreach name [lsort -unique $port_flops] {
     set stage $above
   }
 }
-report_clock_range "after the port-register trim"
+
+# Parasitics
+# A net that the ECO changes loses its extracted parasitics, and was then
+# timed without its wire: u_codebook/_450_ drove wedge_mask[80] with 332 ps
+# at SS after t10's ECO, where the session had seen no violation. An
+# estimate from placement is made and the extraction read over it again, so
+# that the nets made anew above keep their estimate, and each net that the
+# repairs change is estimated again from its pins' locations.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $base/6_final.spef
+}
+report_eco "after the clock trims"
+proc report_clock_range {stage} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ *DF*"] -filter "lib_pin_name == CLK"] {
+    lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  utl::info FLW 971 [format "%s: %d clk register pins, arrival %.1f (%s) to %.1f ps (%s) at slow" $stage \
+    [llength $arrivals] {*}[lindex $arrivals 0] {*}[lindex $arrivals end]]
+}
+report_clock_range "after the clock trims"
+foreach name {u_core_reset_sync/stage_q[1]$_DFF_PN0_/CLK u_sequencer/cand[1]$_SDFFE_PN0P_/CLK
+    u_sequencer/remaining_o[9]$_DFFE_PP_/CLK} {
+  utl::info FLW 965 [format "%s: arrival %.1f ps at slow after the clock trims" $name \
+    [get_property [get_pins $name] arrival_max_rise]]
+}
+
 
 # Slew, the partition pins' limit included, then setup and hold
 # The detailed router reroutes nets beside the changed ones, and a long net
