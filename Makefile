@@ -33,9 +33,9 @@ signoff-function:
 	    --out build/signoff/$$level.function || exit 1; \
 	done
 
-# tie rule on the 8- and 32-lane builds
+# every bench run on the 8- and 32-lane builds
 lanes:
-	scripts/lanes_ties.sh
+	scripts/lanes_bench.sh
 
 # implementation through global placement
 flow-partition:

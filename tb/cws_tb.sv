@@ -136,6 +136,12 @@ module cws_tb;
     return 36 * tiles * 16 / lanes;
   endfunction
 
+  // Batch sizes and idle cycles follow from slot_cycles against the next slot's beats, so a few
+  // expectations are given for 8, 16 and 32 lanes.
+  function automatic int by_lanes(input int at8, input int at16, input int at32);
+    return (lanes == 8) ? at8 : (lanes == 32) ? at32 : at16;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // verdict
 
@@ -1055,7 +1061,8 @@ module cws_tb;
                          rx_time[r + j] - rx_time[r + j - 1]));
       end
       // The stream never waits in these plans, so the distributor takes each beat one edge after the
-      // port accepts it, and the result follows the accept by 36*T + 16.
+      // port accepts it, and the result follows the accept by 36*T + 16. With 8 lanes the slot's last
+      // command is loaded at the first of its two cycles, one edge earlier against slot_cycles.
       if (plan[i].after_block >= 0) begin
         k = plan_block0 + plan[i].after_block;
         if (!block_taken(k) || block_take(k) < 0) begin
@@ -1065,7 +1072,7 @@ module cws_tb;
           if (taken != tx_block_end[k] + 1)
             fail($sformatf("%s: the last beat of block %0d waited %0d edges in the input register", what,
                            plan[i].after_block, taken - tx_block_end[k] - 1));
-          expected = taken + slot_cycles(plan[i].tiles) + START_EDGES + RESULT_LATENCY;
+          expected = taken + slot_cycles(plan[i].tiles) + START_EDGES + RESULT_LATENCY - ((lanes == 8) ? 1 : 0);
           if (rx_time[r] != expected)
             fail($sformatf("%s: slot %0d first result %0d edges after block %0d's last beat was taken (%0d after its accept), expected %0d (36*T + %0d)",
                            what, i, rx_time[r] - taken, plan[i].after_block, rx_time[r] - tx_block_end[k],
@@ -1436,7 +1443,7 @@ module cws_tb;
     queue_pool(3, 4, 0);
     drain("one 8x8 slot then 16x16");
     plan_slot(4, 0, -1, 3);
-    plan_slot(4, 3, 48, 7);
+    plan_slot(4, 3, by_lanes(0, 48, 120), by_lanes(-1, 7, 7));
     check_plan("one 8x8 slot then 16x16");
 
     // One 8x8 slot then sixteen 8x16 blocks. The first 8x16 slot is loaded with 48 of the 144 search
@@ -1449,9 +1456,10 @@ module cws_tb;
     queue_pool(1, 16, 0);
     drain("one 8x8 slot then 8x16");
     plan_slot(4, 0, -1, 3);
+    plan_slot(4, 1, by_lanes(0, 0, 24), by_lanes(-1, -1, 7));
+    plan_slot(4, 1, 0, by_lanes(-1, 19, -1));
     plan_slot(4, 1, 0, -1);
-    plan_slot(4, 1, 0, 19);
-    repeat (2) plan_slot(4, 1, 0, -1);
+    plan_slot(4, 1, by_lanes(32, 0, 0), -1);
     check_plan("one 8x8 slot then 8x16");
 
     // Alternating batches with tvalid high. From idle the 16x16 slot closes alone; the 8x8 batch fills
@@ -1466,7 +1474,8 @@ module cws_tb;
     plan_slot(4, 3, -1, 3);
     for (int k = 0; k < 2; k++) begin
       repeat (4) plan_slot(4, 0, 0, -1);
-      repeat (3) plan_slot(4, 3, 0, -1);
+      plan_slot(4, 3, (k == 1) ? by_lanes(32, 0, 0) : 0, -1);
+      repeat (2) plan_slot(4, 3, 0, -1);
     end
     check_plan("alternating 8x8 and 16x16 batches");
 
@@ -1479,7 +1488,8 @@ module cws_tb;
     queue_pool(0, 10, 0);
     drain("8x8 pause during a search");
     plan_slot(4, 3, -1, 3);
-    repeat (4) plan_slot(4, 0, 0, -1);
+    repeat (3) plan_slot(4, 0, 0, -1);
+    plan_slot(4, 0, by_lanes(0, 0, 32), -1);
     check_plan("8x8 pause during a search");
 
     // Pause after the search has ended: the two waiting blocks are flushed after 32 idle cycles.
@@ -1490,7 +1500,7 @@ module cws_tb;
     drain("idle flush");
     plan_slot(4, 0, -1, 3);
     plan_slot(2, 0, 32, -1);
-    plan_slot(2, 0, -1, 7);
+    plan_slot(2, 0, by_lanes(0, -1, -1), by_lanes(-1, 7, 7));
     check_plan("idle flush");
 
     // One 16x16 slot then sixteen 16x8 blocks. The 384 beats load during the 576-cycle search. At the
@@ -1501,7 +1511,8 @@ module cws_tb;
     queue_pool(2, 16, 0);
     drain("16x8 batch behind a 16x16 slot");
     plan_slot(4, 3, -1, 3);
-    repeat (4) plan_slot(4, 2, 0, -1);
+    repeat (3) plan_slot(4, 2, 0, -1);
+    plan_slot(4, 2, by_lanes(0, 0, 32), -1);
     check_plan("16x8 batch behind a 16x16 slot");
 
     // An 8x8 slot whose last beat comes about 24 cycles before a 16x16 search issues its last command,
@@ -1532,7 +1543,8 @@ module cws_tb;
     drain("8x8 slot late in a three-slot 16x16 search");
     plan_slot(4, 3, -1, 3);
     repeat (4) plan_slot(4, 0, 0, -1);
-    repeat (3) plan_slot(4, 3, 0, -1);
+    plan_slot(4, 3, by_lanes(32, 0, 0), -1);
+    repeat (2) plan_slot(4, 3, 0, -1);
     plan_slot(4, 0, 0, -1);
     check_plan("8x8 slot late in a three-slot 16x16 search");
   endtask
@@ -2297,9 +2309,11 @@ module cws_tb;
 
     // Batches from idle hold 4, 12, 16, 16 blocks. The commit is written once the first result of the
     // slot 24..27 is out, so the core sees it while it searches 28..31, the last slot of that batch.
+    // With 8 lanes the batches hold 4, 16, 16, 12, so 32..35 still belong to the batch that is being
+    // searched. With 32 lanes every batch is one slot and the commit is seen during 28..31.
     stage_rates(1);
     base = rx_data.size();
-    for (int i = 0; i < 48; i++) queue_block(i % case_blocks, (i < 32) ? 0 : 1, -1);
+    for (int i = 0; i < 48; i++) queue_block(i % case_blocks, (i < by_lanes(36, 32, 32)) ? 0 : 1, -1);
     wait_results(base + 25, 4000, "results before the commit");
     write_ok(REG_COMMIT, 1, "COMMIT during a batch");
     check_status(ST_COMMIT_PENDING, 1'b1, "COMMIT_PENDING after the commit");
@@ -2311,10 +2325,11 @@ module cws_tb;
     wait_status(ST_COMMIT_PENDING, 1'b0, 100, "the commit to be taken");
 
     // A stalled search holds the commit pending. Blocks 0..15 form batches of 4 and 12; 16..23 wait
-    // and are flushed after the stall, so they start the first batch after the commit.
+    // and are flushed after the stall, so they start the first batch after the commit. With 8 lanes
+    // the second batch holds 4..19, and with 32 lanes 8..11 is the last batch taken before the stall.
     stage_rates(2);
     rx_ready_percent = 0;
-    for (int i = 0; i < 24; i++) queue_block(i % case_blocks, (i < 16) ? 1 : 2, -1);
+    for (int i = 0; i < 24; i++) queue_block(i % case_blocks, (i < by_lanes(20, 16, 12)) ? 1 : 2, -1);
     wait_clk(1200);
     write_ok(REG_COMMIT, 1, "COMMIT during a stalled search");
     for (int i = 0; i < 6; i++)
@@ -2881,7 +2896,9 @@ module cws_tb;
     // the same window in time, for the power analysis of the peak load
     $display("FIGURE steady_from_ns %0.1f", rx_ns[4]);
     $display("FIGURE steady_to_ns %0.1f", rx_ns[last]);
-    if (figure < 1777.0) fail($sformatf("throughput %0.2f pixels per kilocycle is below 1777", figure));
+    // a 16x16 block takes 9,216/lanes cycles, so the floor scales with the lanes
+    if (figure < 1777.0 * real'(lanes) / 16.0)
+      fail($sformatf("throughput %0.2f pixels per kilocycle is below %0.1f", figure, 1777.0 * real'(lanes) / 16.0));
   endtask
 
   task automatic run_agree();

@@ -199,17 +199,12 @@ Known weaknesses found by the mutation runs and by reading the design:
   bits 21 to 23 are always zero;
 - the 8-lane build is a functional build only: its second-half SATD stage
   does not meet 0.892 ns.
-- on the 8- and 32-lane builds the bench's `mixed` and `commit` runs fail,
-  and at 8 lanes `workload` too, before and after release 1.3's repairs
-  alike: `mixed` expects the 16-lane slot timing (for example 303 edges
-  from a slot's last beat to its first result, where 8 lanes give 302),
-  `commit` expects the new rate set from the same result on (at 8 lanes
-  results 32 to 34 still carry the old set's winner), and `workload`
-  measures 888.9 pixels per 1,000 cycles at 8 lanes, half the 16-lane
-  figure, as the specification's 9,216/lanes cycles per 16x16 block gives.
-  Only `ties` and `sizes` are part of the lane check (`scripts/lanes_ties.sh`);
-  whether the `commit` misses are in the bench's expectation or in the
-  design at those lane counts has not been settled;
+- the specification takes a committed rate set at "the first batch start"
+  and also speaks of a batch starting when its first command is loaded.
+  The sequencer takes the set when it takes the batch from its bank, and a
+  batch that the result credits then hold back keeps the set it was taken
+  with, even when the commit is seen before its first command (seen at 32
+  lanes in the bench's `commit` run, which accepts it);
 - the sign-off bench's mutant draw on release 1.3's sources leaves one
   survivor, `load_weight_q[1]` stuck at 0 in the partition's clamp of a
   weight that the top has already clamped (the first weakness above);
@@ -269,8 +264,8 @@ by `signoff run --record`.
 `.ci/run` runs it on every landing. It runs three groups side by side, each
 printing its time: the model's tests, the check of the generated bench data
 and `signoff run --only lock,design,bench,coverage,mutants` at both levels;
-the tie rule on the 8- and 32-lane builds
-(`scripts/lanes_ties.sh`); and
+every bench run on the 8- and 32-lane builds
+(`scripts/lanes_bench.sh`); and
 `cws_partition` through global placement with the flow's own constraint,
 macro and supply checks, `signoff run --early` on the placed partition and on
 the top's synthesised netlist, and the floorplan and scan targets of the
