@@ -2,44 +2,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(CWS_FLOW_DIR)/lib/eco.tcl
 
-# Session: both corners with the partition's views, the functional
-# constraints and the routed layout's parasitics
 set base $::env(CWS_ECO_BASE)
-set corners {slow fast}
-define_corners {*}$corners
-foreach corner $corners kit {WC BC} {
-  foreach file [concat $::env(${kit}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS) \
-      $::env(CWS_PARTITION_VIEWS)/cws_partition_$corner.lib] {
-    read_liberty -corner $corner $file
-  }
-}
-read_db $base/6_final.odb
-# repair_design sizes its buffers by the wire's resistance
-source $::env(SET_RC_TCL)
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+set eco_db $base/6_final.odb
+source $::env(CWS_FLOW_DIR)/cws_top/eco_session.tcl
 foreach corner $corners {
   read_spef -corner $corner $base/6_final.spef
-}
-
-# Margins
-# Sign-off extracts again and times each corner alone, so the ECO keeps a few
-# ps on both sides. Hold gets more: on t06, sign-off read the worst input-port
-# hold path (s_axis_tdata[158]) 6.8 ps worse at SS than this session did.
-set hold_margin 15
-set setup_margin 5
-
-proc report_eco {stage} {
-  utl::info FLW 960 [format "%s: setup WNS %.2f ps at slow; hold WNS %.2f / %.2f ps at slow / fast" \
-    $stage [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
-  foreach corner {slow fast} {
-    report_checks -path_delay min -scenes $corner -slack_max $::hold_margin \
-      -group_path_count 20 -endpoint_path_count 1 -format end
-  }
-  report_check_types -max_slew -scenes slow -max_count 10 -format end
 }
 
 # Hold endpoints under the margin at either corner
@@ -460,16 +427,8 @@ foreach {port reference budget} $tightened {
   set_input_delay {*}[set ::$reference] -max $budget $port
 }
 
-eco_place_and_route [lsort -unique [concat [eco_changed_since $before] $trimmed]] 6_eco
-
-# Fill, supplies and the variant's 6_1_fill
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-eco_keep_segment_ends
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-eco_extract 6_eco $corners
-report_eco "after"
+# Legalisation and global routing. The detailed route runs in sessions of
+# its own (eco_route.tcl), so that it can start again afresh.
+eco_place_and_global_route [lsort -unique [concat [eco_changed_since $before] $trimmed]] 6_eco
+write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+report_eco "before the detailed route"

@@ -177,8 +177,19 @@ TOP_ECO := $(TOP_WORK)/results/asap7/cws_top/eco
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.odb cws_top/eco.tcl lib/eco.tcl
+ECO_SCRIPTS := cws_top/eco_session.tcl lib/eco.tcl
+
+$(TOP_ECO)/6_0_eco_grt.odb: $(TOP)/6_final.odb cws_top/eco.tcl $(ECO_SCRIPTS)
 	$(call top_run,cws_top/eco.tcl,6_0_eco,FLOW_VARIANT=eco CWS_ECO_BASE=$(TOP) CWS_PARTITION_VIEWS=$(TOP_VIEWS))
+
+# Each detailed route starts in a new session. One that stops on a pin
+# without access writes the database again with that instance's wires taken
+# out and marks it for the next attempt.
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/6_0_eco_grt.odb cws_top/eco_route.tcl $(ECO_SCRIPTS)
+	for attempt in 1 2 3; do \
+	  $(call top_run,cws_top/eco_route.tcl,6_0_eco_route_$$attempt,FLOW_VARIANT=eco CWS_PARTITION_VIEWS=$(TOP_VIEWS)) && exit 0; \
+	  test -f $<.retry || exit 1; \
+	done; exit 1
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc

@@ -25,6 +25,11 @@ proc eco_changed_since {before} {
 # nets again. The global router must have been started incrementally before
 # the edits.
 proc eco_place_and_route {changed stem} {
+  eco_place_and_global_route $changed $stem
+  eco_detailed_route $stem
+}
+
+proc eco_place_and_global_route {changed stem} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -57,7 +62,6 @@ proc eco_place_and_route {changed stem} {
   utl::info FLW 961 "$stem: [llength $changed] cells legalised, [llength $nets] nets to route again"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
-  eco_detailed_route $stem
 }
 
 # The router can stop on a pin of an untouched instance that has no access
@@ -66,38 +70,64 @@ proc eco_place_and_route {changed stem} {
 # again, at most three times. The pin is read from the session's log, since
 # the error carries only its code.
 proc eco_detailed_route {stem} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {[eco_route_attempt $stem] eq ""} {
       return
     }
-    if {$attempt == 3 || ![string match *DRT-1231* $message]
-        || ![info exists ::env(LOG_DIR)] || ![info exists ::env(RUN_LOG_NAME_STEM)]} {
-      error $message
-    }
-    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-    if {![file exists $log]} {
-      error $message
-    }
-    set handle [open $log]
-    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    if {![llength $pins]} {
-      error $message
-    }
-    set pin [lindex $pins end]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error $message
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    utl::warn FLW 964 "$stem: $pin had no access point; the nets of [$inst getName] are routed again"
   }
+  error "$stem: detailed routing stopped on DRT-1231 three times"
+}
+
+# A second detailed_route in one session starts from the first one's
+# unfinished routes: in t23's ECO it ended at 870 violations through 64
+# passes, the count at which the first attempt had stopped. This form
+# writes the database with the instance's wires taken out to ODB, marks it
+# for another attempt in a new session, and stops.
+proc eco_detailed_route_fresh {stem odb} {
+  file delete $odb.retry
+  set inst [eco_route_attempt $stem]
+  if {$inst eq ""} {
+    return
+  }
+  write_db $odb
+  close [open $odb.retry w]
+  error "$stem: DRT-1231 on [$inst getName]; its nets' wires are taken out in $odb for a new session"
+}
+
+# One detailed route: an empty result when it ends, or the instance of the
+# pin without access, whose nets' wires it has taken out.
+proc eco_route_attempt {stem} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+    return ""
+  }
+  if {![string match *DRT-1231* $message]
+      || ![info exists ::env(LOG_DIR)] || ![info exists ::env(RUN_LOG_NAME_STEM)]} {
+    error $message
+  }
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {![file exists $log]} {
+    error $message
+  }
+  set handle [open $log]
+  set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {![llength $pins]} {
+    error $message
+  }
+  set pin [lindex $pins end]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 964 "$stem: $pin had no access point; the nets of [$inst getName] are routed again"
+  return $inst
 }
 
 # Parasitics of the routed result at every corner. Extraction drops the
