@@ -81,5 +81,73 @@ for {set round 1} {$round <= 8} {incr round} {
 utl::info FLW 978 "[llength [lsort -unique $swapped]] cells swapped to a slower flavour, [llength $refused] refused for setup"
 report_eco "after the Vt swaps"
 
+# Input ports into hardened blocks
+# An input port's budget counts from a reference register that the SDC picks
+# nearest the mean clock arrival. Sign-off picks it one corner at a time and
+# this session with both loaded. In t23's ECO this session's register was
+# 16.6 ps later at FF than sign-off's, and sign-off read scan_in[0] to
+# u_partition0 at -0.25 ps where this session read +16.3 ps. Such a path
+# is held to 20 ps here. Its buffers are slowest already, so the
+# block's own clock buffers (those that drive only the next stage on its
+# clock pin) go to the next faster flavour. The swap is undone if setup at
+# SS falls under 1 ps or hold at FF under where it stood.
+set port_hold_target 20
+set faster {R L L SL}
+proc faster_master {inst} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem[dict get $::faster $flavour]]
+}
+set blocks {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes fast -slack_max $port_hold_target \
+    -group_path_count 200 -endpoint_path_count 1] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+  if {![[$inst getMaster] isBlock]} continue
+  if {[$inst getName] ni $blocks} {
+    lappend blocks [$inst getName]
+    utl::info FLW 979 [format "%s to %s: hold %.2f ps at FF" [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+}
+foreach name $blocks {
+  set inst [[ord::get_db_block] findInst $name]
+  set stages {}
+  set clock_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_net [$iterm getNet]
+    }
+  }
+  while {$clock_net ne "NULL" && [llength [$clock_net getITerms]] == 2} {
+    set driver NULL
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} break
+    lappend stages $driver
+    set clock_net [[$driver findITerm A] getNet]
+  }
+  set setup_before [sta::worst_slack -max -scene slow]
+  set hold_before [sta::worst_slack -min -scene fast]
+  set undo {}
+  foreach stage $stages {
+    set master [faster_master $stage]
+    if {$master eq "NULL"} continue
+    lappend undo $stage [[$stage getMaster] getName]
+    utl::info FLW 980 "[$stage getName]: [[$stage getMaster] getName] -> [$master getName]"
+    $stage swapMaster $master
+  }
+  set setup_after [sta::worst_slack -max -scene slow]
+  set hold_after [sta::worst_slack -min -scene fast]
+  if {$setup_after < $swap_setup_floor || $hold_after < min($hold_before, $hold_target)} {
+    foreach {stage old} $undo {
+      $stage swapMaster [[ord::get_db] findMaster $old]
+    }
+    utl::info FLW 981 [format "%s: clock swaps undone (setup %.2f ps, hold %.2f ps)" $name $setup_after $hold_after]
+  }
+}
+report_eco "after the block clock swaps"
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
