@@ -441,3 +441,13 @@ blank until a run reaches global and detailed routing.
      - 0 (detailed route)
      - 14,863 cells after synthesis
      - :doc:`t23_release`
+   * - t24
+     - ``cws_top``
+     - closing ECO of t23 (port-register clock trim, detailed route in sessions of its own, Vt swaps for the last hold misses): sign-off PASS; flat timing and the top's clock-tree check fail
+     - +1.58
+     - 0
+     - +0.98 (FF)
+     -
+     - 0
+     - 14,856 cells after synthesis (sign-off's count)
+     - :doc:`t24_eco`

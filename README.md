@@ -39,6 +39,13 @@ Release 1.3 changes `cws_top` alone. The partition's sources are release
     about one `pclk` period. The commit and window requests into the core
     are now masked by the core reset as `pclk` sees it (`commit`).
 
+- The bench's `mixed`, `commit` and `workload` runs give their
+  lane-dependent expectations (batch sizes, idle gaps, the slot latency at
+  8 lanes, the rate set's first block, the throughput floor) for 8, 16
+  and 32 lanes, and the lane check runs every bench run on the 8- and
+  32-lane builds. Their misses at those lane counts were all in the
+  bench's expectations.
+
 The refusal was first built as a functional ECO on release 1.2's routed top
 (run t22), which failed sign-off's routing and DRC on spacing between its
 new wires and held nets. The repairs change the distributor's control
@@ -49,32 +56,56 @@ configuration stay in `eco/`, outside the build and CI; they run at commit
 
 ### Sign-off of release 1.3
 
-The partition of release 1.3 is release 1.2's. Built again from the
-sources (run p13, `runs/t23_release.rst`) it repeats p12 exactly, and its
-sign-off run with `--record` and its release bars both pass:
+Release 1.3 is **not declared**. Both levels pass the sign-off command,
+but two of the project's own checks fail on the top (below), and neither
+the top's release bars nor one `make release` from an empty build folder
+has been run to its end on it.
+
+The partition of release 1.3 is release 1.2's, built again from the
+sources (run p13, `runs/t23_release.rst`). After the bench's lane
+expectations changed (the partition's bench run is the top's bench), its
+sign-off run with `--record` and its release bars were run again on the
+same database, and both pass with `runs/signoff.csv` unchanged:
 
     SIGNOFF PASS cws_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cws_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top of release 1.3 (run t23) is routed from the repaired sources, but
-it is **not signed off**. Its function sign-off passes (lock, design, bench
-with the new cases, coverage, mutants 2 of 2 items). Sign-off of its routed
-database before the closing ECO passes equivalence, `rtl`, the bench on the
-netlists' runs so far, LVS, the grid and IR drop, and misses setup
-(-50.4 ps at SS on the load bus), hold (-25.3 ps at FF on 970 of the
-partitions' `load_data` endpoints), slew (535 ps against 320 ps on the load
-registers' inputs) and the port registers' skew (45.5 ps against 44.6 ps).
-These stand in `signoff/pending`. The closing ECO, whose clock trims now
-look for their case in the tree, repaired them in its own session
-(setup +8.1 ps, hold +15.0 ps, 299 hold buffers) but had not finished
-routing when the run had to stop, so it has no verdict yet. The top's
-figures in `runs/signoff.csv` and in the table below are still release
-1.2's (t21). Release 1.3 is declared only after one `make release` of the
-commit that holds the repairs passes at both levels.
+The top was routed from the repaired sources (t23) and closed by its
+closing ECO (t24, `runs/t24_eco.rst`). The ECO gained three stages on
+this tree: the leaf buffers of late port registers go to SLVT, the
+detailed route runs in sessions of its own (a second route in the same
+session, after `DRT-1231`, had kept the first one's unfinished state),
+and the last hold misses of the routed database are mended by Vt swaps
+that change no wire. Sign-off of the result:
 
-The routed top of t23 before its closing ECO:
+    SIGNOFF PASS cws_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
-![cws_top of release 1.3's sources after routing, before its closing ECO, run t23](runs/pictures/cws_top_route_base_t23.png)
+with setup +1.58 ps at SS and hold +0.98 ps at FF, in both modes.
+
+The project's checks on the final databases pass 9 of 11: scan shift,
+four-state reset, result latency, view timing, the partition's clock
+tree, broadcast, SLVT share and the floorplan check at route of both
+levels. Two fail on the top:
+
+- flat timing across the levels (`scripts/flat_timing.sh`): setup
+  -25.7 ps at SS from `s_axis_tvalid` to `u_distributor/s_axis_tready_o`
+  and hold -15.3 ps at FF on 11 `m_axis_tdata` outputs. Both are port
+  budgets, which flat timing counts from the whole design's mean clock
+  arrival (613.3 ps at SS, against the top's own 551 ps), and which the
+  top's own sign-off meets (+8.9 ps on the same setup path);
+- the top's clock tree (`scripts/clock_tree.tcl`): t23's tree spreads the
+  spine's registers over 123.6 ps at SS (472.2 to 595.8 ps, target 100 ps)
+  and puts the partitions' registers +50.4 to +59.2 ps from the spine's
+  mean (target 50 ps). t21's tree met both (82.9 ps, +25.0 to +34.1 ps).
+
+The two checks on the sign-off runs (IR maps, SRAM power) pass, so 11 of
+the 13 project checks pass. `make views` built every view and its checks
+passed on the t24 databases. The top's release-bar run was started beside
+its sign-off run and had not ended when this state was committed.
+
+The routed top after its closing ECO:
+
+![cws_top of release 1.3 after routing and its closing ECO, run t24](runs/pictures/cws_top_route_t24.png)
 
 ## Release 1.2
 
@@ -98,8 +129,9 @@ an earlier invocation than its sign-off runs (p11 and t20).
 Figures are release 1.2's, from the runs p12 and t21 (`make release` at
 commit `4af1bd1` from an empty build folder) unless another run is named
 (`runs/table.rst`); p11 and t20 gave the same figures, and p13 repeats the
-partition's. Release 1.3's top (t23) is not signed off yet, so its figures
-are not in this table. Timing is sign-off's, with extracted parasitics, 5%
+partition's. Release 1.3's top (t24) passes the sign-off command but is
+not declared, so its figures are not in this table; its sign-off figures
+are in `runs/signoff.csv` and `runs/t24_eco.rst`. Timing is sign-off's, with extracted parasitics, 5%
 OCV, 10% on the SRAMs and 27 ps of setup uncertainty. Figures that rest on
 the typical-only SRAM views (power, IR drop, paths through an SRAM) are
 estimates.
@@ -171,20 +203,27 @@ Closed in this state of the repository:
   registers, each with bench cases that fail before the repair at 8, 16
   and 32 lanes and pass after it; the top's function sign-off passes on
   them (t23);
-- release 1.3's partition: `SIGNOFF PASS` and the release bars (p13);
+- release 1.3's partition: `SIGNOFF PASS` and the release bars (p13, and
+  again on the same database after the bench's lane expectations changed);
+- release 1.3's top: `SIGNOFF PASS` after its closing ECO (t24), with the
+  crossings, clocks, electrical and timing misses of t23's routed database
+  mended; `make views` on it;
+- the bench at 8 and 32 lanes: every run passes on both builds
+  (`scripts/lanes_bench.sh`, in CI);
 - the functional ECO that first carried the refusal (t22), kept in `eco/`
   and runnable at `53c6a14`; it failed routing and DRC on spacing between
   its new wires and held nets, and release 1.3 no longer uses it.
 
 Open:
 
-- the top of release 1.3 (t23): its closing ECO to a routed database, and
-  its sign-off run, with the setup, hold, slew and port-skew misses that
-  the routed database showed before that ECO (`signoff/pending`);
-- the 13 project checks, `make views` and the release bars on that top, and
-  one `make release` of the commit that holds the repairs, from an empty
-  build folder, which records `runs/signoff.csv` for the top; release 1.3
-  is declared only after it.
+- the top of release 1.3 (t24) fails two project checks: flat timing
+  across the levels (setup -25.7 ps on `s_axis_tvalid` to
+  `s_axis_tready_o`, hold -15.3 ps on `m_axis_tdata`, both against the
+  flat design's port reference) and its clock tree (spine skew 123.6 ps
+  against 100 ps, partitions up to +59.2 ps from the spine against 50 ps);
+- the top's release bars, which need both of the above, and one `make
+  release` of release 1.3 from an empty build folder; release 1.3 is not
+  declared until both have passed.
 
 Known weaknesses found by the mutation runs and by reading the design:
 
@@ -226,6 +265,13 @@ Known weaknesses found by the mutation runs and by reading the design:
   voltage table gives each partition one terminal, in its middle, and how
   the analysis spreads a partition's current over its supply pins has not
   been read;
+- the top of t24 closes sign-off with thin margins: setup +1.58 ps at SS
+  (`gen_load[3].part_data_q[221]/D`, whose register the hold stage made
+  RVT) and hold +0.98 ps at FF;
+- the ECO's session picks the port budgets' reference register with both
+  corners loaded and sign-off one corner at a time; in t24 the session's
+  came 16.6 ps later at FF, so input-port hold into a partition is held to
+  20 ps in the session, an allowance read from one run;
 - the closing ECO times the nets it makes on a placement estimate: it read
   the synchronisers' new clock path at 558.7 ps (late, SS) where sign-off's
   extraction read 621.7 ps after routing (t16), so a clock trim is judged
