@@ -165,6 +165,9 @@ foreach net [lsort -unique $old_clock_nets] {
   }
 }
 
+# The spine's late registers and its delay chain, set again on the routed clocks
+source $::env(CWS_FLOW_DIR)/cws_top/eco_clock.tcl
+
 
 # Ports that reach a clock gate's enable, timed against the block's mean
 # The port budgets are placed against the mean clock arrival of the
@@ -355,6 +358,7 @@ proc report_clock_range {stage} {
     [llength $arrivals] {*}[lindex $arrivals 0] {*}[lindex $arrivals end]]
 }
 report_clock_range "after the clock trims"
+report_spine_clock "after the clock trims"
 foreach name {u_core_reset_sync/stage_q[1]$_DFF_PN0_/CLK u_sequencer/cand[1]$_SDFFE_PN0P_/CLK
     u_sequencer/remaining_o[9]$_DFFE_PP_/CLK} {
   utl::info FLW 965 [format "%s: arrival %.1f ps at slow after the clock trims" $name \
@@ -393,7 +397,9 @@ foreach port [all_outputs] {
   replace_cell [get_cells [$driver getName]] $bigger
   utl::info FLW 974 [format "%s: %.1f ps; %s %s -> %s" [get_full_name $port] $slew [$driver getName] $size $bigger]
 }
-repair_timing -setup -setup_margin $setup_margin
+# The resizer's own buffer removal would stop incremental global routing
+# (GRT-0703, as in t25's first session), so setup repair leaves buffers in.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Endpoints that hold repair leaves

@@ -179,7 +179,7 @@ top-eco: $(TOP_ECO)/6_final.gds
 
 ECO_SCRIPTS := cws_top/eco_session.tcl lib/eco.tcl
 
-$(TOP_ECO)/6_0_eco_grt.odb: $(TOP)/6_final.odb cws_top/eco.tcl $(ECO_SCRIPTS)
+$(TOP_ECO)/6_0_eco_grt.odb: $(TOP)/6_final.odb cws_top/eco.tcl cws_top/eco_clock.tcl cws_top/clock_feed.tcl $(ECO_SCRIPTS)
 	$(call top_run,cws_top/eco.tcl,6_0_eco,FLOW_VARIANT=eco CWS_ECO_BASE=$(TOP) CWS_PARTITION_VIEWS=$(TOP_VIEWS))
 
 # Each detailed route starts in a new session. One that stops on a pin
