@@ -451,3 +451,13 @@ blank until a run reaches global and detailed routing.
      - 0
      - 14,856 cells after synthesis (sign-off's count)
      - :doc:`t24_eco`
+   * - t25
+     - ``cws_top``
+     - closing ECO of t23 again, with the spine's delay chain and late leaves set on the routed tree: flat timing and the top's clock-tree check pass; sign-off run cut off by a machine shutdown, not finished
+     - +13.19 (flow, routed)
+     - 0
+     - +9.28 (flow, FF)
+     -
+     - 0 (detailed route)
+     - 14,856 cells after synthesis
+     - :doc:`t25_eco`

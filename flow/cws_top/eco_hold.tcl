@@ -20,6 +20,15 @@ report_eco "routed"
 # read t23's routed top within 0.05 ps of the flow.
 set hold_target 4
 set swap_setup_floor 1
+
+# An input port's budget counts from a reference register that the SDC picks
+# nearest the mean clock arrival, which sign-off picks one corner at a time
+# and this session with both corners loaded. In t24 this session's register
+# came 16.6 ps later at FF than sign-off's, and in t25 sign-off read
+# m_axis_tready to u_collector/m_axis_tvalid_o at -2.9 ps at FF where this
+# session read more than +9 ps. Paths from input ports are therefore held
+# to 20 ps, and a swap on such a path is kept only with 20 ps of setup.
+set port_hold_target 20
 proc eco_cell_setup {name} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells $name]] {
@@ -41,20 +50,26 @@ proc slower_master {inst} {
 }
 for {set round 1} {$round <= 8} {incr round} {
   # names first: a swap frees the paths that STA returned
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 200 -endpoint_path_count 1] {
-    set pins {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-        lappend pins [get_full_name $pin]
+  set ends [dict create]
+  foreach {from target floor} [list {} $hold_target $swap_setup_floor [all_inputs] $port_hold_target $port_hold_target] {
+    set options [expr {[llength $from] ? [list -from $from] : {}}]
+    foreach path [find_timing_paths {*}$options -path_delay min -slack_max $target -group_path_count 200 -endpoint_path_count 1] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {[dict exists $ends $end]} continue
+      set pins {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+          lappend pins [get_full_name $pin]
+        }
       }
+      dict set ends $end [list $pins $floor]
     }
-    lappend ends [get_full_name [get_property $path endpoint]] $pins
   }
-  if {![llength $ends]} break
+  if {![dict size $ends]} break
   set changed 0
-  foreach {end pins} $ends {
+  dict for {end entry} $ends {
+    lassign $entry pins floor
     foreach pin_name [lreverse $pins] {
       set pin [get_pins $pin_name]
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -65,7 +80,7 @@ for {set round 1} {$round <= 8} {incr round} {
       set old [[$inst getMaster] getName]
       $inst swapMaster $master
       set setup [eco_cell_setup $name]
-      if {$setup < $swap_setup_floor} {
+      if {$setup < $floor} {
         $inst swapMaster [[ord::get_db] findMaster $old]
         lappend refused $name
         continue
@@ -82,16 +97,12 @@ utl::info FLW 978 "[llength [lsort -unique $swapped]] cells swapped to a slower 
 report_eco "after the Vt swaps"
 
 # Input ports into hardened blocks
-# An input port's budget counts from a reference register that the SDC picks
-# nearest the mean clock arrival. Sign-off picks it one corner at a time and
-# this session with both loaded. In t23's ECO this session's register was
-# 16.6 ps later at FF than sign-off's, and sign-off read scan_in[0] to
-# u_partition0 at -0.25 ps where this session read +16.3 ps. Such a path
-# is held to 20 ps here. Its buffers are slowest already, so the
-# block's own clock buffers (those that drive only the next stage on its
-# clock pin) go to the next faster flavour. The swap is undone if setup at
-# SS falls under 1 ps or hold at FF under where it stood.
-set port_hold_target 20
+# Sign-off read scan_in[0] to u_partition0 at -0.25 ps in t24, where this
+# session read +16.3 ps. Where Vt swaps leave such a path under 20 ps, its
+# buffers are slowest already, so the block's own clock buffers (those that
+# drive only the next stage on its clock pin) go to the next faster flavour.
+# The swap is undone if setup at SS falls under 1 ps or hold at FF under
+# where it stood.
 set faster {R L L SL}
 proc faster_master {inst} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavour]} {
