@@ -328,7 +328,10 @@ yet been withdrawn.
 
 ``SIZE_ERROR`` is set by the core when a block is malformed. It lives in the
 core, so ``rst_n`` clears it. A write of 1 clears it, and the status read
-shows the clear a few cycles later.
+shows the clear a few cycles later. A write of 1 while ``CORE_RESET`` reads 1
+completes but clears nothing. The core can already take blocks in those last
+``pclk`` cycles of ``CORE_RESET``, so a malformed block taken then stays in
+``SIZE_ERROR`` until a later write of 1.
 
 ``COMMIT_DROPPED`` is set when a pending commit is dropped because ``rst_n``
 was asserted.
@@ -386,6 +389,8 @@ Requests that meet
      - the request is dropped and ``COMMIT_DROPPED`` is set; the core's sets are cleared to 0
    * - malformed block against a ``SIZE_ERROR`` clear
      - either order; every later read agrees
+   * - ``rst_n`` against a ``SIZE_ERROR`` clear
+     - ``SIZE_ERROR`` reads 0 after the reset, and a clear written before ``rst_n`` never acts after it, so a malformed block taken after the release leaves ``SIZE_ERROR`` set
    * - ``s_axis`` beat in the cycle ``rst_n`` falls
      - not accepted (``s_axis_tready`` is already low)
    * - ``rst_n`` against a beat waiting in the input register

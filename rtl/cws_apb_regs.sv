@@ -266,7 +266,10 @@ module cws_apb_regs
 
   // The clear crosses as a toggle, and the core's copy of it is reset by
   // rst_n alone, so the toggle follows rst_n too: reset by presetn, it would
-  // clear SIZE_ERROR after an odd number of earlier clears.
+  // clear SIZE_ERROR after an odd number of earlier clears. It is reset at
+  // pclk edges under the core reset, and enters the core masked by that reset
+  // (below), so the core sees it at 0 from the fall of rst_n until the core
+  // reset as pclk sees it ends, when the toggle is 0 too.
   always_ff @(posedge pclk_i) begin
     if (core_reset) begin
       size_clear_q <= 1'b0;
@@ -349,22 +352,26 @@ module cws_apb_regs
 
   // core side
   // The core leaves a short rst_n before the first pclk edge under it has
-  // withdrawn a request, so both requests are masked by the core reset as
-  // pclk sees it, which asserts with rst_n and releases two pclk edges later.
+  // withdrawn a request or reset the clear toggle, so both requests and the
+  // toggle are masked by the core reset as pclk sees it, which asserts with
+  // rst_n and releases two pclk edges after it. The core thus takes neither a
+  // request nor a clear that was made before rst_n.
   logic               commit_req_core;
   logic               window_req_core;
+  logic               size_clear_core;
   logic               clear_sync;
   logic               clear_seen_q;
 
   assign commit_req_core = commit_req_q && !core_reset;
   assign window_req_core = window_req_q && !core_reset;
+  assign size_clear_core = size_clear_q && !core_reset;
 
   cws_sync #(
     .WIDTH (4)
   ) u_sync_to_clk (
     .clk_i  (clk_i),
     .rst_ni (core_rst_ni),
-    .d_i    ({enable_q, commit_req_core, window_req_core, size_clear_q}),
+    .d_i    ({enable_q, commit_req_core, window_req_core, size_clear_core}),
     .q_o    ({enable_o, commit_req_o, window_req_o, clear_sync})
   );
 

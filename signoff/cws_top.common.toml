@@ -48,19 +48,19 @@ reason = "no register stores these bits: the codebook window words hold 7-bit we
 # crossings between clk and pclk, by the specification's clocks, resets and test
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.commit_req_q", "u_apb_regs.window_req_q"]
+from = ["u_apb_regs.commit_req_q", "u_apb_regs.window_req_q", "u_apb_regs.size_clear_q"]
 gated_by = ["u_apb_regs.u_core_reset_sync.stage_q"]
-reason = "four-phase requests through a two-stage synchroniser behind cws_sync, cleared by the core reset as pclk sees it, so that a core that leaves a short rst_n before the request is withdrawn does not take it"
+reason = "four-phase requests, and the SIZE_ERROR clear toggle, through a two-stage synchroniser behind cws_sync, masked by the core reset as pclk sees it, so that a core that leaves a short rst_n before a request is withdrawn or the toggle is reset takes neither"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_apb_regs.u_core_reset_sync.stage_q[1]"]
 to = ["u_apb_regs.u_sync_to_clk.stage_q"]
-reason = "the core reset as pclk sees it clears the commit and window requests ahead of the core's synchroniser: it asserts with rst_n, while the core's own reset holds that synchroniser, and releases two pclk edges after rst_n rises, when both requests have already been withdrawn, so its release makes no edge at the synchroniser"
+reason = "the core reset as pclk sees it masks the commit and window requests and the clear toggle ahead of the core's synchroniser: it asserts with rst_n, while the core's own reset holds that synchroniser, and releases two pclk edges after rst_n rises, when both requests have been withdrawn and the toggle reset, so its release makes no edge at the synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.enable_q", "u_apb_regs.size_clear_q", "u_apb_regs.size_error_q", "u_codebook.window_ack_o", "u_sequencer.commit_ack_o", "u_sequencer.stopped_o"]
+from = ["u_apb_regs.enable_q", "u_apb_regs.size_error_q", "u_codebook.window_ack_o", "u_sequencer.commit_ack_o", "u_sequencer.stopped_o"]
 reason = "single control bits and four-phase acknowledges, each through a two-stage synchroniser behind cws_sync"
 
 [[crossing]]

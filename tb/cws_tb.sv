@@ -1629,6 +1629,82 @@ module cws_tb;
     push_expect(own_result(b, -1, 1'b0), '0, 1'b0);
   endtask
 
+  // Short rst_n pulses at set offsets from a rising pclk edge, each after an 8x16 block cut at its first
+  // beat. A one-beat 16x8 block is offered while rst_n is low, so the port accepts it at the first edge
+  // with s_axis_tready high, and the SIZE_ERROR it sets must stay. Pulses of 3 ns and 1 ns that fall
+  // early in the pclk cycle see no pclk edge while rst_n is low, so the clear toggle written before the
+  // pulse is still high when the core leaves reset.
+  localparam int SHORT_RESETS = 24;
+  localparam real SHORT_WIDTH [SHORT_RESETS] = '{
+    3.0, 3.0, 3.0, 3.0, 3.0, 3.0, 3.0, 3.0, 3.0,
+    1.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0,
+    12.0, 12.0, 3.0, 1.0, 3.0, 1.0
+  };
+  localparam real SHORT_OFFSET [SHORT_RESETS] = '{
+    0.05, 0.45, 0.9, 1.8, 2.7, 4.5, 6.3, 8.1, 9.5,
+    0.05, 0.45, 0.9, 1.8, 2.7, 4.5, 6.3, 8.1, 9.5,
+    0.45, 5.0, 0.45, 2.7, 0.45, 2.7
+  };
+  // 1: SIZE_ERROR cleared before the pulse, 0: left set, -1: left set and no block after the pulse
+  localparam int SHORT_CLEAR [SHORT_RESETS] = '{
+    1, 1, 1, 1, 1, 1, 1, 1, 1,
+    1, 1, 1, 1, 1, 1, 1, 1, 1,
+    1, 1, 0, 0, -1, -1
+  };
+
+  task automatic size_error_short_resets();
+    int beats;
+    int results;
+    longint release_cycle;
+    string what;
+    for (int k = 0; k < SHORT_RESETS; k++) begin
+      what = $sformatf("rst_n low for %0.1f ns from %0.2f ns after a pclk edge, %s", SHORT_WIDTH[k],
+                       SHORT_OFFSET[k], (SHORT_CLEAR[k] == 1) ? "SIZE_ERROR cleared before" : "SIZE_ERROR set before");
+
+      // set, then cleared or left set
+      queue_short(0, 1, 1, 1);
+      drain({"8x16 block cut at its first beat, ", what});
+      wait_status(ST_SIZE_ERROR, 1'b1, 8, {"SIZE_ERROR before ", what});
+      if (SHORT_CLEAR[k] == 1) begin
+        write_ok(REG_STATUS, 32'h8, "SIZE_ERROR clear");
+        wait_status(ST_SIZE_ERROR, 1'b0, 8, {"SIZE_ERROR to clear before ", what});
+      end
+
+      // pulse, with the next block offered while rst_n is low
+      @(posedge pclk);
+      #(SHORT_OFFSET[k]);
+      rst_n = 1'b0;
+      next_seq = 0;
+      beats = int'(tx_beats);
+      results = rx_data.size();
+      if (SHORT_CLEAR[k] >= 0) queue_short(0, 2, 1, 1);
+      #(SHORT_WIDTH[k]);
+      rst_n = 1'b1;
+      release_cycle = cycle;
+
+      if (SHORT_CLEAR[k] < 0) begin
+        wait_status(ST_CORE_RESET, 1'b0, 20, {"CORE_RESET to fall, ", what});
+        wait_pclk(10);
+        apb_idle_since = $realtime;
+        check_status(ST_SIZE_ERROR, 1'b0, {"SIZE_ERROR 10 pclk cycles after ", what});
+      end else begin
+        wait_results(results + 1, 3000, {"16x8 block cut at its first beat, ", what});
+        // the edge that sees s_axis_tready high for the first time is edge READY_EDGES + 1 after the release
+        if (tx_accept_time[beats] != release_cycle + READY_EDGES)
+          fail($sformatf("%s: 16x8 beat accepted %0d edges after the release, expected %0d", what,
+                         tx_accept_time[beats] - release_cycle + 1, READY_EDGES + 1));
+        check_status(ST_SIZE_ERROR, 1'b1, {"SIZE_ERROR once the 16x8 result is out, ", what});
+        wait_pclk(10);
+        apb_idle_since = $realtime;
+        check_status(ST_SIZE_ERROR, 1'b1, {"SIZE_ERROR 10 pclk cycles after the 16x8 result, ", what});
+      end
+    end
+
+    write_ok(REG_STATUS, 32'h8, "SIZE_ERROR clear");
+    wait_status(ST_SIZE_ERROR, 1'b0, 8, "SIZE_ERROR to clear after the short pulses");
+    commit_set(0);
+  endtask
+
   task automatic run_reset_core();
     int b;
     int base;
@@ -1778,6 +1854,8 @@ module cws_tb;
     b += 4;
     drain("blocks after a pulse at the end of a slot");
     wait_status(ST_CORE_RESET, 1'b0, 20, "CORE_RESET to fall");
+
+    size_error_short_resets();
 
     // In scan mode the reset pins act directly, so CORE_RESET reads 0 in the first access after the
     // release; without it the synchroniser still holds the reset then.

@@ -21,7 +21,7 @@ Release 1.3 changes `cws_top` alone. The partition's sources are release
   (0x00C, 0x028 to 0x0FC, 0x190 to 0xFFC) completes with `apb_pslverr`
   high, reads 0 and changes nothing, with the timing of a plain access
   (interface, APB registers). Release 1.2 completed it without an error.
-- Four faults are repaired, each with a bench case that fails on the
+- Five faults are repaired, each with a bench case that fails on the
   sources before the repair and passes after it, at 8, 16 and 32 lanes:
   - `cws_stream_distributor`: a header of another size that came as the
     sequencer took the previous batch was written into the bank being
@@ -34,7 +34,11 @@ Release 1.3 changes `cws_top` alone. The partition's sources are release
     now closes the batch at the next header, and that header stays in the
     input register while the closed batch waits (`malformed`).
   - `cws_apb_regs`: `presetn` cleared `SIZE_ERROR` after an odd number of
-    earlier clears. The clear's toggle now follows `rst_n` (`reset_apb`).
+    earlier clears, and after a short `rst_n` a clear written before the
+    reset wiped a `SIZE_ERROR` set after it. The clear's toggle now
+    follows `rst_n` and enters the core masked by the core reset as `pclk`
+    sees it, so no reset of either domain acts as a clear (`reset_apb`,
+    `reset_core`).
   - `cws_apb_regs`: a pending commit survived an `rst_n` pulse shorter than
     about one `pclk` period. The commit and window requests into the core
     are now masked by the core reset as `pclk` sees it (`commit`).
