@@ -8,6 +8,7 @@ source $::env(CWS_FLOW_DIR)/cws_top/eco_session.tcl
 foreach corner $corners {
   read_spef -corner $corner $base/6_final.spef
 }
+constraints_again
 
 # Hold endpoints under the margin at either corner
 proc hold_endpoints {margin} {
@@ -346,6 +347,10 @@ foreach name [lsort -unique $port_flops] {
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $base/6_final.spef
+}
+constraints_again
+foreach {port reference budget} $tightened {
+  set_input_delay {*}[set ::$reference] -max [expr {$budget + $flat_offset}] $port
 }
 report_eco "after the clock trims"
 proc report_clock_range {stage} {

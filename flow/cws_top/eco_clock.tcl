@@ -192,6 +192,131 @@ foreach inst [$block getInsts] {
 set views $::env(CWS_PARTITION_VIEWS)
 set inside [list [view_insertion $views/cws_partition_slow.lib] [view_insertion $views/cws_partition_fast.lib]]
 
+# Late and early subtrees
+# On t26's routed tree the spine spread over 129.5 ps at SS. The sequencer's
+# command gate sat behind two repeaters that repair had put on its clock
+# wire (its registers 75 ps after the mean), two leaves hung 68 ps below
+# their repeater over a long wire (60 to 71 ps after the mean), and the
+# distributor's gated load leaves came 53 ps before it. A register more than
+# lift_limit ps after the mean lifts the highest clock cell above it whose
+# registers all stay within subtree_room ps of the mean: the cell's input
+# moves to the input net of the buffer that drives it. A gate is never
+# passed. A register more than sink_limit ps before the mean delays the
+# highest cell above it whose registers stay within subtree_room ps of the
+# mean with one stage like the tree's balancing stages ahead of it. This
+# runs ahead of the moves below, which then see only what it leaves.
+set lift_limit 40
+set sink_limit 40
+set subtree_room 25
+set sink_master BUFx4f_ASAP7_75t_L
+set sink_delay [expr {[dict size $balancing] ? [tcl::mathop::+ {*}[dict values $balancing]] / [dict size $balancing] : 25.0}]
+set input_arrival [dict create]
+proc input_arrival {cell} {
+  if {![dict exists $::input_arrival [$cell getName]]} {
+    set iterm [clock_input $cell]
+    dict set ::input_arrival [$cell getName] \
+      [lindex [clock_arrivals [get_pins [$cell getName]/[[$iterm getMTerm] getName]]] 0]
+  }
+  return [dict get $::input_arrival [$cell getName]]
+}
+proc subtree_range {cell} {
+  set values [lmap name [dict get $::below [$cell getName]] {dict get $::spine_arrival $name}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+proc shift_subtree {cell delay} {
+  foreach name [dict get $::below [$cell getName]] {
+    dict set ::spine_arrival $name [expr {[dict get $::spine_arrival $name] + $delay}]
+  }
+}
+# the buffer that may be passed above a cell, or NULL
+proc passable_driver {cell} {
+  set driver [net_driver [[clock_input $cell] getNet]]
+  if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} { return NULL }
+  set master [[$driver getMaster] getName]
+  if {![string match BUF* $master] || [string match clk_spine_delay_* [$driver getName]]} { return NULL }
+  return $driver
+}
+# the subtrees as the trims before this stage left them
+set below [dict create]
+foreach pin $spine_pins {
+  foreach cell [clock_ancestors [lindex [sta::sta_to_db_pin $pin] 0]] {
+    dict lappend below [$cell getName] [get_full_name $pin]
+  }
+}
+set lifted 0
+set sunk 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  set order [lsort -real -decreasing -stride 2 -index 1 $spine_arrival]
+  foreach {name arrival} $order {
+    if {$arrival - $spine_mean <= $lift_limit} break
+    if {[dict get $spine_arrival $name] - $spine_mean <= $lift_limit} continue
+    set iterm [lindex [sta::sta_to_db_pin [get_pins $name]] 0]
+    foreach cell [lreverse [clock_ancestors $iterm]] {
+      if {![dict exists $below [$cell getName]]} continue
+      set driver [passable_driver $cell]
+      if {$driver eq "NULL"} continue
+      set gain [expr {[input_arrival $cell] - [input_arrival $driver]}]
+      lassign [subtree_range $cell] earliest latest
+      if {$gain <= 0 || $spine_mean - ($earliest - $gain) > $subtree_room} continue
+      utl::info FLW 949 [format "%s: %.1f ps after the mean; %s lifted above %s (%.1f ps, %d registers, %.1f to %.1f ps from the mean)" \
+        $name [expr {[dict get $spine_arrival $name] - $spine_mean}] [$cell getName] [$driver getName] $gain \
+        [llength [dict get $below [$cell getName]]] [expr {$earliest - $gain - $spine_mean}] [expr {$latest - $gain - $spine_mean}]]
+      set input [clock_input $cell]
+      set old_net [$input getNet]
+      $input disconnect
+      $input connect [renew_clock_net [[clock_input $driver] getNet]]
+      lappend trimmed $cell
+      dict set input_arrival [$cell getName] [input_arrival $driver]
+      shift_subtree $cell [expr {-$gain}]
+      set names [dict get $below [$cell getName]]
+      if {[dict exists $below [$driver getName]]} {
+        dict set below [$driver getName] [lmap other [dict get $below [$driver getName]] {
+          expr {$other in $names ? [continue] : $other}
+        }]
+      }
+      remove_unloaded $old_net
+      incr lifted
+      set changed 1
+      break
+    }
+  }
+  set order [lsort -real -increasing -stride 2 -index 1 $spine_arrival]
+  foreach {name arrival} $order {
+    if {$spine_mean - $arrival <= $sink_limit} break
+    if {$spine_mean - [dict get $spine_arrival $name] <= $sink_limit} continue
+    set iterm [lindex [sta::sta_to_db_pin [get_pins $name]] 0]
+    foreach cell [lreverse [clock_ancestors $iterm]] {
+      if {![dict exists $below [$cell getName]] || [string match clk_spine_delay_* [$cell getName]]} continue
+      lassign [subtree_range $cell] earliest latest
+      if {$latest + $sink_delay - $spine_mean > $subtree_room} continue
+      set input [clock_input $cell]
+      set net [$input getNet]
+      if {[net_driver $net] eq "NULL"} continue
+      lassign [$input getAvgXY] found x y
+      set stage [plain_name [$cell getName]]_sink_delay
+      for {set count 1} {[[ord::get_db_block] findInst $stage] ne "NULL"} {incr count} {
+        set stage [plain_name [$cell getName]]_sink_delay_$count
+      }
+      utl::info FLW 948 [format "%s: %.1f ps before the mean; %s delayed by %s (%d registers, %.1f to %.1f ps from the mean)" \
+        $name [expr {$spine_mean - [dict get $spine_arrival $name]}] [$cell getName] $stage \
+        [llength [dict get $below [$cell getName]]] [expr {$earliest + $sink_delay - $spine_mean}] \
+        [expr {$latest + $sink_delay - $spine_mean}]]
+      $input disconnect
+      $input connect [clock_buffer $sink_master $stage $net $x $y]
+      renew_clock_net $net
+      lappend trimmed [[ord::get_db_block] findInst $stage] $cell
+      shift_subtree $cell $sink_delay
+      incr sunk
+      set changed 1
+      break
+    }
+  }
+  if {!$changed} break
+}
+utl::info FLW 939 [format "subtrees: %d lifted, %d delayed by a stage of about %.1f ps; spine %s by the stage delays" \
+  $lifted $sunk $sink_delay [spine_range]]
+
 # Late registers
 # The tree step balanced the spine's leaves on placement estimates. On t23's
 # routed tree its registers spread over 123.6 ps at SS, against the
@@ -277,125 +402,6 @@ foreach entry [lsort -real -decreasing -index 0 $late] {
 }
 utl::info FLW 956 [format "late registers: %d balancing stages taken out, %d registers moved; spine %s by the stage delays" \
   $removed $moved [spine_range]]
-
-# Late and early subtrees
-# On t26's routed tree the spread was 129.5 ps at SS with no balancing stage
-# to take out: two ungated leaves (clkbuf_leaf_3 and _4, 60 to 71 ps after
-# the mean) hung 68 ps below their repeater over a long wire, and the
-# sequencer's command gate sat behind two repeaters that repair had put on
-# its clock wire (its registers 75 ps after the mean), while the
-# distributor's gated load leaves came 53 ps before it. A register still
-# more than lift_limit ps after the mean lifts the highest clock cell above
-# it whose registers all stay within early_limit of the mean: the cell's
-# input moves to the input net of the buffer that drives it, which then no
-# longer delays that subtree. A gate is never passed. A register more than
-# sink_limit ps before the mean delays the highest cell above it whose
-# registers stay within sink_room of the mean with one stage like the
-# tree's balancing stages ahead of it.
-set lift_limit 40
-set sink_limit 40
-set sink_room 25
-set sink_master BUFx4f_ASAP7_75t_L
-set sink_delay [expr {[dict size $balancing] ? [tcl::mathop::+ {*}[dict values $balancing]] / [dict size $balancing] : 25.0}]
-set input_arrival [dict create]
-proc input_arrival {cell} {
-  if {![dict exists $::input_arrival [$cell getName]]} {
-    set iterm [clock_input $cell]
-    dict set ::input_arrival [$cell getName] \
-      [lindex [clock_arrivals [get_pins [$cell getName]/[[$iterm getMTerm] getName]]] 0]
-  }
-  return [dict get $::input_arrival [$cell getName]]
-}
-proc subtree_range {cell} {
-  set values [lmap name [dict get $::below [$cell getName]] {dict get $::spine_arrival $name}]
-  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-proc shift_subtree {cell delay} {
-  foreach name [dict get $::below [$cell getName]] {
-    dict set ::spine_arrival $name [expr {[dict get $::spine_arrival $name] + $delay}]
-  }
-}
-# the buffer that may be passed above a cell, or NULL
-proc passable_driver {cell} {
-  set driver [net_driver [[clock_input $cell] getNet]]
-  if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} { return NULL }
-  set master [[$driver getMaster] getName]
-  if {![string match BUF* $master] || [string match clk_spine_delay_* [$driver getName]]} { return NULL }
-  return $driver
-}
-set lifted 0
-set sunk 0
-for {set round 0} {$round < 3} {incr round} {
-  set changed 0
-  set order [lsort -real -decreasing -stride 2 -index 1 $spine_arrival]
-  foreach {name arrival} $order {
-    if {$arrival - $spine_mean <= $lift_limit} break
-    if {[dict get $spine_arrival $name] - $spine_mean <= $lift_limit} continue
-    set iterm [lindex [sta::sta_to_db_pin [get_pins $name]] 0]
-    foreach cell [lreverse [clock_ancestors $iterm]] {
-      if {![dict exists $below [$cell getName]]} continue
-      set driver [passable_driver $cell]
-      if {$driver eq "NULL"} continue
-      set gain [expr {[input_arrival $cell] - [input_arrival $driver]}]
-      lassign [subtree_range $cell] earliest latest
-      if {$gain <= 0 || $spine_mean - ($earliest - $gain) > $early_limit} continue
-      utl::info FLW 949 [format "%s: %.1f ps after the mean; %s lifted above %s (%.1f ps, %d registers, %.1f to %.1f ps from the mean)" \
-        $name [expr {[dict get $spine_arrival $name] - $spine_mean}] [$cell getName] [$driver getName] $gain \
-        [llength [dict get $below [$cell getName]]] [expr {$earliest - $gain - $spine_mean}] [expr {$latest - $gain - $spine_mean}]]
-      set input [clock_input $cell]
-      set old_net [$input getNet]
-      $input disconnect
-      $input connect [renew_clock_net [[clock_input $driver] getNet]]
-      lappend trimmed $cell
-      dict set input_arrival [$cell getName] [input_arrival $driver]
-      shift_subtree $cell [expr {-$gain}]
-      set names [dict get $below [$cell getName]]
-      if {[dict exists $below [$driver getName]]} {
-        dict set below [$driver getName] [lmap other [dict get $below [$driver getName]] {
-          expr {$other in $names ? [continue] : $other}
-        }]
-      }
-      remove_unloaded $old_net
-      incr lifted
-      set changed 1
-      break
-    }
-  }
-  set order [lsort -real -increasing -stride 2 -index 1 $spine_arrival]
-  foreach {name arrival} $order {
-    if {$spine_mean - $arrival <= $sink_limit} break
-    if {$spine_mean - [dict get $spine_arrival $name] <= $sink_limit} continue
-    set iterm [lindex [sta::sta_to_db_pin [get_pins $name]] 0]
-    foreach cell [lreverse [clock_ancestors $iterm]] {
-      if {![dict exists $below [$cell getName]] || [string match clk_spine_delay_* [$cell getName]]} continue
-      lassign [subtree_range $cell] earliest latest
-      if {$latest + $sink_delay - $spine_mean > $sink_room} continue
-      set input [clock_input $cell]
-      set net [$input getNet]
-      if {[net_driver $net] eq "NULL"} continue
-      lassign [$input getAvgXY] found x y
-      set stage [plain_name [$cell getName]]_sink_delay
-      for {set count 1} {[[ord::get_db_block] findInst $stage] ne "NULL"} {incr count} {
-        set stage [plain_name [$cell getName]]_sink_delay_$count
-      }
-      utl::info FLW 948 [format "%s: %.1f ps before the mean; %s delayed by %s (%d registers, %.1f to %.1f ps from the mean)" \
-        $name [expr {$spine_mean - [dict get $spine_arrival $name]}] [$cell getName] $stage \
-        [llength [dict get $below [$cell getName]]] [expr {$earliest + $sink_delay - $spine_mean}] \
-        [expr {$latest + $sink_delay - $spine_mean}]]
-      $input disconnect
-      $input connect [clock_buffer $sink_master $stage $net $x $y]
-      renew_clock_net $net
-      lappend trimmed [[ord::get_db_block] findInst $stage] $cell
-      shift_subtree $cell $sink_delay
-      incr sunk
-      set changed 1
-      break
-    }
-  }
-  if {!$changed} break
-}
-utl::info FLW 947 [format "subtrees: %d lifted, %d delayed by a stage of about %.1f ps; spine %s by the stage delays" \
-  $lifted $sunk $sink_delay [spine_range]]
 
 # Spine delay against the routed partition feed
 # The tree step set the delay chain ahead of the spine's tree on placement

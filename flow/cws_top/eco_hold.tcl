@@ -6,6 +6,7 @@ source $::env(CWS_FLOW_DIR)/cws_top/eco_session.tcl
 foreach corner $corners {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco.spef
 }
+constraints_again
 report_eco "routed"
 
 # Vt swaps
@@ -21,13 +22,10 @@ report_eco "routed"
 set hold_target 4
 set swap_setup_floor 1
 
-# An input port's budget counts from a reference register that the SDC picks
-# nearest the mean clock arrival, which sign-off picks one corner at a time
-# and this session with both corners loaded. In t24 this session's register
-# came 16.6 ps later at FF than sign-off's, and in t25 sign-off read
-# m_axis_tready to u_collector/m_axis_tvalid_o at -2.9 ps at FF where this
-# session read more than +9 ps. Paths from input ports are therefore held
-# to 20 ps, and a swap on such a path is kept only with 20 ps of setup.
+# Input-port hold read 9 to 17 ps better here than in sign-off in t24 to t26
+# while the SDC picked its reference pin before the extraction was read (the
+# constraints are now read again after it). Paths from input ports keep a
+# 20 ps target, and a swap on such a path is kept only with 20 ps of setup.
 set port_hold_target 20
 proc eco_cell_setup {name} {
   set worst 1e9
@@ -91,6 +89,7 @@ for {set round 1} {$round <= 8} {incr round} {
       break
     }
   }
+  constraints_again
   if {!$changed} break
 }
 utl::info FLW 978 "[llength [lsort -unique $swapped]] cells swapped to a slower flavour, [llength $refused] refused for setup"
@@ -149,12 +148,14 @@ foreach name $blocks {
     utl::info FLW 980 "[$stage getName]: [[$stage getMaster] getName] -> [$master getName]"
     $stage swapMaster $master
   }
+  constraints_again
   set setup_after [sta::worst_slack -max -scene slow]
   set hold_after [sta::worst_slack -min -scene fast]
   if {$setup_after < $swap_setup_floor || $hold_after < min($hold_before, $hold_target)} {
     foreach {stage old} $undo {
       $stage swapMaster [[ord::get_db] findMaster $old]
     }
+    constraints_again
     utl::info FLW 981 [format "%s: clock swaps undone (setup %.2f ps, hold %.2f ps)" $name $setup_after $hold_after]
   }
 }

@@ -17,4 +17,5 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 eco_extract 6_eco $corners
+constraints_again
 report_eco "after"

@@ -15,6 +15,17 @@ source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The port budgets count from a reference pin that the SDC picks from the
+# clock arrivals when it is read, so it is read again whenever the
+# parasitics or the clock cells change. Picked before the extraction was
+# read, the pin put t26's input-port hold 9 to 12 ps above sign-off's
+# (the allowance that earlier runs had measured as 17 ps), and a swap of the
+# pin's own cell left the input delays pointing at a pin that was gone.
+proc constraints_again {} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Margins
