@@ -461,3 +461,23 @@ blank until a run reaches global and detailed routing.
      - 0 (detailed route)
      - 14,856 cells after synthesis
      - :doc:`t25_eco`
+   * - p14
+     - ``cws_partition``
+     - release 1.3's partition from an empty build folder: sign-off PASS, 28 checks, identical to p12 and p13; release run PASS, 29 checks
+     - +19.96
+     - 0
+     - +6.82
+     -
+     - 0
+     - 55.1% routed, SLVT 23.2%
+     - :doc:`t26_release`
+   * - t26
+     - ``cws_top``
+     - release 1.3's sources with the fifth repair, synthesis to route, then closing ECOs: the first that routed missed setup, hold, slew and the spine skew (``--only slack,electrical`` and the clock-tree check); the next stopped in global route on congestion
+     - -26.4 (first routed ECO)
+     - -271
+     - -33.2 (first routed ECO, SS)
+     -
+     - 0 (detailed route)
+     - 14,900 cells after synthesis
+     - :doc:`t26_release`

@@ -60,54 +60,38 @@ configuration stay in `eco/`, outside the build and CI; they run at commit
 
 ### Sign-off of release 1.3
 
-Release 1.3 is **not declared**. Both levels pass the sign-off command,
-but two of the project's own checks fail on the top (below), and neither
-the top's release bars nor one `make release` from an empty build folder
-has been run to its end on it.
+Release 1.3 is **not declared**. Its partition passes the sign-off command
+and its release bars. Its top, laid out again from the sources with the
+fifth repair (run t26, `runs/t26_release.rst`), is not signed off: its
+closing ECO has not yet given a database that passes.
 
-The partition of release 1.3 is release 1.2's, built again from the
-sources (run p13, `runs/t23_release.rst`). After the bench's lane
-expectations changed (the partition's bench run is the top's bench), its
-sign-off run with `--record` and its release bars were run again on the
-same database, and both pass with `runs/signoff.csv` unchanged:
+The partition's sources are release 1.2's, and its rebuild from an empty
+build folder (p14) repeats p12 and p13 exactly. Its sign-off run with
+`--record` left `runs/signoff.csv` unchanged, and its release bars pass:
 
     SIGNOFF PASS cws_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cws_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top was routed from the repaired sources (t23) and closed by its
-closing ECO (t24, `runs/t24_eco.rst`). The ECO gained three stages on
-this tree: the leaf buffers of late port registers go to SLVT, the
-detailed route runs in sessions of its own (a second route in the same
-session, after `DRT-1231`, had kept the first one's unfinished state),
-and the last hold misses of the routed database are mended by Vt swaps
-that change no wire. Sign-off of the result:
+The top's flow (t26) routed clean in 36 minutes of detailed routing. Its
+closing ECO gained a step that lifts late clock subtrees above a buffer
+and delays early ones by a stage, and its sessions now read the
+constraints again after each extraction, so that the input budgets'
+reference pin is the one that sign-off picks. An ECO before that second
+change routed clean but failed sign-off's timing and electrical groups
+(setup -26.4 ps, hold -33.2 ps on one input port, four pins over the slew
+limit) and the project's clock-tree check (spine skew 102.1 ps against
+100 ps); `signoff/pending` lists those figures. The ECO with both changes
+stopped in its incremental global route (`GRT-0232`, congestion) after
+159 hold buffers that the correct reference called for.
 
-    SIGNOFF PASS cws_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+Release 1.3's last signed-off top is t24, on the database that the machine
+shutdown lost: `SIGNOFF PASS cws_top: 30 passed`, with setup +1.58 ps and
+hold +0.98 ps, where flat timing across the levels and the top's clock
+tree failed (`runs/t24_eco.rst`). t25, the same ECO with the spine's clock
+stage, passed both of those checks but its sign-off run did not finish
+(`runs/t25_eco.rst`).
 
-with setup +1.58 ps at SS and hold +0.98 ps at FF, in both modes.
-
-The project's checks on the final databases pass 9 of 11: scan shift,
-four-state reset, result latency, view timing, the partition's clock
-tree, broadcast, SLVT share and the floorplan check at route of both
-levels. Two fail on the top:
-
-- flat timing across the levels (`scripts/flat_timing.sh`): setup
-  -25.7 ps at SS from `s_axis_tvalid` to `u_distributor/s_axis_tready_o`
-  and hold -15.3 ps at FF on 11 `m_axis_tdata` outputs. Both are port
-  budgets, which flat timing counts from the whole design's mean clock
-  arrival (613.3 ps at SS, against the top's own 551 ps), and which the
-  top's own sign-off meets (+8.9 ps on the same setup path);
-- the top's clock tree (`scripts/clock_tree.tcl`): t23's tree spreads the
-  spine's registers over 123.6 ps at SS (472.2 to 595.8 ps, target 100 ps)
-  and puts the partitions' registers +50.4 to +59.2 ps from the spine's
-  mean (target 50 ps). t21's tree met both (82.9 ps, +25.0 to +34.1 ps).
-
-The two checks on the sign-off runs (IR maps, SRAM power) pass, so 11 of
-the 13 project checks pass. `make views` built every view and its checks
-passed on the t24 databases. The top's release-bar run was started beside
-its sign-off run and had not ended when this state was committed.
-
-The routed top after its closing ECO:
+The routed top of t24:
 
 ![cws_top of release 1.3 after routing and its closing ECO, run t24](runs/pictures/cws_top_route_t24.png)
 
@@ -132,10 +116,10 @@ an earlier invocation than its sign-off runs (p11 and t20).
 
 Figures are release 1.2's, from the runs p12 and t21 (`make release` at
 commit `4af1bd1` from an empty build folder) unless another run is named
-(`runs/table.rst`); p11 and t20 gave the same figures, and p13 repeats the
-partition's. Release 1.3's top (t24) passes the sign-off command but is
-not declared, so its figures are not in this table; its sign-off figures
-are in `runs/signoff.csv` and `runs/t24_eco.rst`. Timing is sign-off's, with extracted parasitics, 5%
+(`runs/table.rst`); p11 and t20 gave the same figures, and p13 and p14
+repeat the partition's. Release 1.3 is not declared, so its top's figures
+are not in this table; t24's sign-off figures are in `runs/signoff.csv`
+and `runs/t24_eco.rst`. Timing is sign-off's, with extracted parasitics, 5%
 OCV, 10% on the SRAMs and 27 ps of setup uncertainty. Figures that rest on
 the typical-only SRAM views (power, IR drop, paths through an SRAM) are
 estimates.
@@ -208,10 +192,10 @@ Closed in this state of the repository:
   and 32 lanes and pass after it; the top's function sign-off passes on
   them (t23);
 - release 1.3's partition: `SIGNOFF PASS` and the release bars (p13, and
-  again on the same database after the bench's lane expectations changed);
-- release 1.3's top: `SIGNOFF PASS` after its closing ECO (t24), with the
-  crossings, clocks, electrical and timing misses of t23's routed database
-  mended; `make views` on it;
+  again from an empty build folder in p14);
+- the fifth repair of release 1.3 (`SIZE_ERROR` after a short `rst_n`),
+  with its bench cases failing before it and passing after it at 8, 16
+  and 32 lanes, and the top's crossings check passing on t26's netlist;
 - the bench at 8 and 32 lanes: every run passes on both builds
   (`scripts/lanes_bench.sh`, in CI);
 - the functional ECO that first carried the refusal (t22), kept in `eco/`
@@ -220,14 +204,15 @@ Closed in this state of the repository:
 
 Open:
 
-- the top of release 1.3 (t24) fails two project checks: flat timing
-  across the levels (setup -25.7 ps on `s_axis_tvalid` to
-  `s_axis_tready_o`, hold -15.3 ps on `m_axis_tdata`, both against the
-  flat design's port reference) and its clock tree (spine skew 123.6 ps
-  against 100 ps, partitions up to +59.2 ps from the spine against 50 ps);
-- the top's release bars, which need both of the above, and one `make
+- the top of release 1.3: no closing ECO of t26 has yet passed sign-off.
+  The first that routed missed setup (-26.4 ps), hold (-33.2 ps on
+  `s_axis_tdata[128]`), slew (4 pins) and the top's clock-tree check
+  (102.1 ps against 100 ps); the current ECO stops in its incremental
+  global route on congestion (`GRT-0232`). Flat timing across the levels
+  has not passed on a t26 database;
+- the top's release bars, `make views` on release 1.3's top, and one `make
   release` of release 1.3 from an empty build folder; release 1.3 is not
-  declared until both have passed.
+  declared until all have passed.
 
 Known weaknesses found by the mutation runs and by reading the design:
 
@@ -269,13 +254,11 @@ Known weaknesses found by the mutation runs and by reading the design:
   voltage table gives each partition one terminal, in its middle, and how
   the analysis spreads a partition's current over its supply pins has not
   been read;
-- the top of t24 closes sign-off with thin margins: setup +1.58 ps at SS
-  (`gen_load[3].part_data_q[221]/D`, whose register the hold stage made
-  RVT) and hold +0.98 ps at FF;
-- the ECO's session picks the port budgets' reference register with both
-  corners loaded and sign-off one corner at a time; in t24 the session's
-  came 16.6 ps later at FF, so input-port hold into a partition is held to
-  20 ps in the session, an allowance read from one run;
+- the closing ECO's sessions read the top's constraints again after each
+  extraction, which gives the input budgets' reference pin that sign-off
+  picks (within 0.8 ps on t26's hold miss); input-port paths still keep a
+  20 ps hold target in the Vt-swap stage, an allowance from runs in which
+  the pin was picked before the extraction;
 - the closing ECO times the nets it makes on a placement estimate: it read
   the synchronisers' new clock path at 558.7 ps (late, SS) where sign-off's
   extraction read 621.7 ps after routing (t16), so a clock trim is judged
