@@ -138,3 +138,39 @@ incremental global route stopped::
 
    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 0%
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+To see past the congestion stop, the same stages were run once from a
+scratch copy of the flow whose incremental global route had
+``-allow_congestion`` (flow variant ``probe``, not in the repository). The
+global route finished with congestion (``GRT-0115``), the session read
+setup +17.1 ps and hold +18.1 / +15.0 ps before the detailed route, and
+the detailed route ended with no violation. On the routed extraction,
+with the constraints read again, the session read::
+
+   [INFO FLW-0960] after: setup WNS -84.28 ps at slow; hold WNS -13.79 / -48.40 ps at slow / fast
+   u_distributor/malformed_index_q[2]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  458.40  410.00  -48.40 (VIOLATED)
+   u_sequencer/ahead_rate_q[1]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  471.50  426.94  -44.56 (VIOLATED)
+   u_sequencer/ahead_rate_q[6]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  493.35  453.32  -40.03 (VIOLATED)
+   u_distributor/idle_count_q[2]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)  472.49  440.23  -32.26 (VIOLATED)
+
+The hold misses sit on registers below cells that the step lifted (the
+leaf over its balancing stage, the two long leaves) and on their scan
+neighbours. The clock nets that the ECO makes anew are timed on the
+placement estimate until they are routed, and the lifts moved long wires
+from a repeater onto a buffer higher up, which the estimate gave much less
+delay than the router did. That run was stopped there.
+
+What was not run
+----------------
+
+No closing ECO of t26 reached a full sign-off run, so drc, lvs, ir,
+routing, clocks and the rest were not judged on t26; only the timing and
+electrical groups and the project's clock-tree and flat timing checks were
+run, on the first routed ECO. The views, the top's release bars and the
+other layout checks were not run on t26.
+
+What comes next: judge clock changes on routed wires before the repairs
+(a global route and its parasitics, or the flow's clock-tree step itself
+with the lifts and stages built in), so that the repairs see the delays
+that the router gives; and find where the incremental global route
+overflows with the 159 hold buffers that the correct reference calls for.

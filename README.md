@@ -82,7 +82,11 @@ change routed clean but failed sign-off's timing and electrical groups
 limit) and the project's clock-tree check (spine skew 102.1 ps against
 100 ps); `signoff/pending` lists those figures. The ECO with both changes
 stopped in its incremental global route (`GRT-0232`, congestion) after
-159 hold buffers that the correct reference called for.
+159 hold buffers that the correct reference called for. Run once past
+that stop from a scratch copy of the flow, it routed clean but read setup
+-84.3 ps and hold -48.4 ps on its extraction, below subtrees that the
+clock step had lifted: those changes are judged on a placement estimate
+that the routed wires exceed.
 
 Release 1.3's last signed-off top is t24, on the database that the machine
 shutdown lost: `SIGNOFF PASS cws_top: 30 passed`, with setup +1.58 ps and
