@@ -160,6 +160,12 @@ placement estimate until they are routed, and the lifts moved long wires
 from a repeater onto a buffer higher up, which the estimate gave much less
 delay than the router did. That run was stopped there.
 
+The first routed closing ECO, and its clock nets:
+
+.. image:: pictures/cws_top_route_t26.png
+
+.. image:: pictures/cws_top_clocks_t26.png
+
 What was not run
 ----------------
 
