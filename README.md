@@ -15,7 +15,7 @@ three 256x128 SRAMs, the result collector and the APB registers.
 ## Release 1.3
 
 Release 1.3 changes `cws_top` alone. The partition's sources are release
-1.2's, and its rebuild repeats release 1.2's figures exactly (p13).
+1.2's, and its rebuilds repeat release 1.2's figures exactly (p13, p14).
 
 - An APB read or write of a word that the register map does not list
   (0x00C, 0x028 to 0x0FC, 0x190 to 0xFFC) completes with `apb_pslverr`
@@ -82,14 +82,15 @@ change routed clean but failed sign-off's timing and electrical groups
 limit) and the project's clock-tree check (spine skew 102.1 ps against
 100 ps); `signoff/pending` lists those figures. The ECO with both changes
 stopped in its incremental global route (`GRT-0232`, congestion) after
-159 hold buffers that the correct reference called for. Run once past
+159 hold buffers that the correct reference called for, and at this
+commit `make -C flow top-eco` stops there. Run once past
 that stop from a scratch copy of the flow, it routed clean but read setup
 -84.3 ps and hold -48.4 ps on its extraction, below subtrees that the
 clock step had lifted: those changes are judged on a placement estimate
 that the routed wires exceed.
 
-Release 1.3's last signed-off top is t24, on the database that the machine
-shutdown lost: `SIGNOFF PASS cws_top: 30 passed`, with setup +1.58 ps and
+The last top of release 1.3 that was signed off is t24, built before the
+fifth repair, on a database that a machine shutdown lost: `SIGNOFF PASS cws_top: 30 passed`, with setup +1.58 ps and
 hold +0.98 ps, where flat timing across the levels and the top's clock
 tree failed (`runs/t24_eco.rst`). t25, the same ECO with the spine's clock
 stage, passed both of those checks but its sign-off run did not finish
