@@ -158,7 +158,20 @@ leaf over its balancing stage, the two long leaves) and on their scan
 neighbours. The clock nets that the ECO makes anew are timed on the
 placement estimate until they are routed, and the lifts moved long wires
 from a repeater onto a buffer higher up, which the estimate gave much less
-delay than the router did. That run was stopped there.
+delay than the router did. That run was stopped after its Vt-swap stage
+(78 cells swapped, hold still -44.6 ps at FF). On its final database the
+lifted ``clkbuf_leaf_3_clk_regs``, now driven by the ``BUFx8`` above the
+repeater it had passed, over that repeater's long wire, took 129.4 ps from
+its input to its output at SS, where the estimate had put the whole
+subtree 14 ps before the mean::
+
+   76.2   49.7  600.7 ^ clkbuf_1_0_0_clk_regs/Y (BUFx8_ASAP7_75t_L)
+   46.8  129.4  730.0 ^ clkbuf_leaf_3_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+   64.8   16.1  746.1 ^ u_core_reset_sync/stage_q[1]$_DFF_PN0_/CLK (DFFASRHQNx1_ASAP7_75t_L)
+
+A lift over a repeater of a long wire (``*_repeater_*``, ``max_length*``)
+therefore gives the wire to a weaker buffer and must not be made, or must
+take the repeater's place with a buffer of its own at the same spot.
 
 The first routed closing ECO, and its clock nets:
 
