@@ -170,8 +170,14 @@ subtree 14 ps before the mean::
    64.8   16.1  746.1 ^ u_core_reset_sync/stage_q[1]$_DFF_PN0_/CLK (DFFASRHQNx1_ASAP7_75t_L)
 
 A lift over a repeater of a long wire (``*_repeater_*``, ``max_length*``)
-therefore gives the wire to a weaker buffer and must not be made, or must
-take the repeater's place with a buffer of its own at the same spot.
+therefore gives the wire to a weaker buffer. With such lifts barred (tried
+once in a scratch session up to the register moves, not kept), the two
+late leaves stay late and the register moves put 13 of their registers
+onto ``clkbuf_leaf_0_clk_regs`` from 28 to 39 um away, the pattern that had
+given ``clkbuf_leaf_2_clk_regs`` its 149 ps of slew. Neither the lifts nor
+the moves can fix a leaf that is late because of its own long wire; that
+leaf needs its buffer placed nearer its registers, or the tree step has to
+build it so.
 
 The first routed closing ECO, and its clock nets:
 
