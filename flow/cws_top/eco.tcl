@@ -30,23 +30,11 @@ global_route -start_incremental
 set before [eco_masters]
 
 # Clock trims
-# Each trim answers a tree that the clock script built on an earlier
-# placement, so each first looks whether its case is in this tree.
-# - The branch behind two delay stages held the spine's 30 latest registers
-#   (604 to 616 ps at SS in t10, 101.8 ps of skew in t09); its second stage
-#   is taken out, so that they come about 50 ps earlier.
-# - The reset synchronisers were the last port registers (75.6 ps after the
-#   mean at SS in t09) on a leaf of their own fed over a 130 um wire (t14,
-#   t16). They hang on the spine's leaf nearest them unless they are on a
-#   leaf within 50 um already.
-# - A spine register more than 50 um from its leaf buffer (u_sequencer/cand[1],
-#   56 um, 79 ps of clock slew at TT in t10) moves to the nearest leaf.
-# The repairs below then see the moved clocks. The nets that the trims change
-# are made anew, so that the extraction read below leaves them to the
-# placement estimate instead of giving them the wires of their old pins.
+# The spine's tree is balanced on the routed wires by Vt swaps, and its delay
+# chain set against the partitions (eco_clock.tcl). The repairs below then
+# see the new clocks.
 set block [ord::get_db_block]
 proc db_inst {name} { return [sta::sta_to_db_inst [get_cells $name]] }
-proc db_net {pin} { return [[sta::sta_to_db_pin [get_pins $pin]] getNet] }
 proc clock_driver {inst} {
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -55,118 +43,7 @@ proc clock_driver {inst} {
   }
   return NULL
 }
-proc distance_um {first second} {
-  lassign [$first getLocation] x1 y1
-  lassign [$second getLocation] x2 y2
-  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-proc nearest_leaf {inst} {
-  set best NULL
-  set best_distance 1e9
-  foreach leaf [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_leaf_*_clk_regs [$leaf getName]]} continue
-    set distance [distance_um $inst $leaf]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-proc on_near_leaf {inst} {
-  set leaf [clock_driver $inst]
-  return [expr {$leaf ne "NULL" && [string match clkbuf_leaf_*_clk_regs [$leaf getName]]
-    && [distance_um $inst $leaf] <= 50}]
-}
 set trimmed {}
-set old_clock_nets {}
-
-# delay stages
-set delay_stage clkbuf_1_0_0_clk_regs_repeater_1_out_leaf_delay
-if {[llength [get_cells -quiet ${delay_stage}_1]]} {
-  set first [db_inst ${delay_stage}_0]
-  set old_branch [[$first findITerm Y] getNet]
-  set branch_net [odb::dbNet_create $block clk_late_branch]
-  $branch_net setSigType CLOCK
-  [$first findITerm Y] disconnect
-  [$first findITerm Y] connect $branch_net
-  lappend trimmed $first
-  set second [db_inst ${delay_stage}_1]
-  set second_out [[$second findITerm Y] getNet]
-  foreach iterm [$second_out getITerms] {
-    if {[$iterm getInst] eq $second} continue
-    $iterm disconnect
-    $iterm connect $branch_net
-    lappend trimmed [$iterm getInst]
-  }
-  foreach iterm [$second getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      $iterm disconnect
-    }
-  }
-  odb::dbInst_destroy $second
-  foreach net [list $second_out $old_branch] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    odb::dbNet_destroy $net
-  }
-} else {
-  utl::info FLW 966 "no ${delay_stage}_1 in this tree; its branch is left as built"
-}
-
-# reset synchronisers
-set reset_flops [lmap name {u_core_reset_sync/stage_q[0]$_DFF_PN0_ u_core_reset_sync/stage_q[1]$_DFF_PN0_
-    u_spine_reset_sync/stage_q[1]$_DFF_PN0_} { db_inst $name }]
-if {![on_near_leaf [lindex $reset_flops 1]]} {
-  set sync_leaf [nearest_leaf [lindex $reset_flops 1]]
-  set old_leaf_net [[$sync_leaf findITerm Y] getNet]
-  set reset_net [odb::dbNet_create $block clk_reset_sync_leaf]
-  $reset_net setSigType CLOCK
-  foreach iterm [$old_leaf_net getITerms] {
-    $iterm disconnect
-    $iterm connect $reset_net
-  }
-  if {[$old_leaf_net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$old_leaf_net getWire]
-  }
-  odb::dbNet_destroy $old_leaf_net
-  lappend trimmed {*}$reset_flops $sync_leaf
-  foreach flop $reset_flops {
-    set clock [$flop findITerm CLK]
-    lappend old_clock_nets [$clock getNet]
-    $clock disconnect
-    $clock connect $reset_net
-  }
-  utl::info FLW 967 "reset synchronisers moved to [$sync_leaf getName]"
-} else {
-  utl::info FLW 967 [format "reset synchronisers on %s, %.1f um away; left" \
-    [[clock_driver [lindex $reset_flops 1]] getName] [distance_um [lindex $reset_flops 1] [clock_driver [lindex $reset_flops 1]]]]
-}
-
-# spine registers far from their leaf
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ *DF*"] -filter "lib_pin_name == CLK"] {
-  set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set leaf [clock_driver $flop]
-  if {$leaf eq "NULL" || ![string match clkbuf_leaf_*_clk_regs [$leaf getName]] || [distance_um $flop $leaf] <= 50} continue
-  if {$flop in $trimmed} continue
-  set near [nearest_leaf $flop]
-  if {$near eq $leaf} continue
-  set clock [$flop findITerm CLK]
-  lappend old_clock_nets [$clock getNet]
-  $clock disconnect
-  $clock connect [[$near findITerm Y] getNet]
-  lappend trimmed $flop
-  utl::info FLW 968 [format "%s: %.1f um from %s; moved to %s" [$flop getName] [distance_um $flop $leaf] \
-    [$leaf getName] [$near getName]]
-}
-foreach net [lsort -unique $old_clock_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# The spine's late registers and its delay chain, set again on the routed clocks
 source $::env(CWS_FLOW_DIR)/cws_top/eco_clock.tcl
 
 
@@ -409,14 +286,19 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Endpoints that hold repair leaves
 # The resizer stops on a few endpoints (RSZ-0064). Each gets a buffer ahead
-# of its pin, round by round, while its setup slack allows it.
+# of its pin, round by round, while the setup slack of every path through
+# the pin allows it. An asynchronous reset pin also starts paths through its
+# flop's clear arc: three buffers on u_spine_reset_sync/stage_q[1]/RESETN,
+# whose own recovery check had 689 ps to spare, put the spine's reset tree
+# 60 ps over the period in t26.
 set block [ord::get_db_block]
 for {set round 0} {$round < 4} {incr round} {
   set added 0
   foreach name [hold_endpoints $hold_margin] {
     set pin [get_pins $name]
-    set setup [find_timing_paths -to $pin -path_delay max -scenes slow]
-    if {![llength $setup] || [get_property [lindex $setup 0] slack] < 50} continue
+    # one path a group: the recovery check's and those through the clear arc
+    set setup [lmap path [find_timing_paths -through $pin -path_delay max -scenes slow] {get_property $path slack}]
+    if {![llength $setup] || [tcl::mathfunc::min {*}$setup] < 50} continue
     lassign [[lindex [sta::sta_to_db_pin $pin] 0] getAvgXY] found x y
     set stem eco_hold_${round}_$added
     insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -440,6 +322,6 @@ foreach {port reference budget} $tightened {
 
 # Legalisation and global routing. The detailed route runs in sessions of
 # its own (eco_route.tcl), so that it can start again afresh.
-eco_place_and_global_route [lsort -unique [concat [eco_changed_since $before] $trimmed]] 6_eco
+eco_place_and_global_route [lsort -unique [concat [eco_changed_since $before] $trimmed]] 6_eco -allow_congestion
 write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
 report_eco "before the detailed route"

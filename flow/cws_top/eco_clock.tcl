@@ -1,6 +1,6 @@
-# cws_top closing ECO: the spine's tree and delay chain set again on the routed clocks
-# Sourced by eco.tcl after its clock trims, with the extraction read, the
-# global router started incrementally and the list of trimmed cells open.
+# cws_top closing ECO: the spine's tree balanced and its delay chain set again on the routed clocks
+# Sourced by eco.tcl with the extraction read, the global router started
+# incrementally and the lists before (cell masters) and trimmed open.
 source $::env(CWS_FLOW_DIR)/cws_top/clock_feed.tcl
 
 # A clock net whose pins change is made anew under a name of its own, so that
@@ -48,7 +48,8 @@ proc net_driver {net} {
   return NULL
 }
 
-# The clock cells above a register, from its leaf up to a clock gate or the port
+# The clock cells above a register, from its leaf up to the port, through
+# the clock gates
 proc clock_ancestors {iterm} {
   set cells {}
   set net [$iterm getNet]
@@ -56,7 +57,6 @@ proc clock_ancestors {iterm} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} break
     lappend cells $driver
-    if {[string match ICG* [[$driver getMaster] getName]]} break
     set input [clock_input $driver]
     if {$input eq "NULL"} break
     set net [$input getNet]
@@ -71,90 +71,30 @@ proc stage_delays {name} {
   return [list [expr {[lindex $output 0] - [lindex $input 0]}] [expr {[lindex $output 1] - [lindex $input 1]}]]
 }
 
-# A buffer and its output net destroyed
-proc destroy_buffer {inst} {
-  set output_net [[$inst findITerm Y] getNet]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-  }
-  lappend ::destroyed $inst
-  odb::dbInst_destroy $inst
-  if {[$output_net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$output_net getWire]
-  }
-  odb::dbNet_destroy $output_net
-}
-
-# Takes a buffer out: its loads go to its input's net, made anew.
-proc remove_clock_buffer {inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set loads {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lappend loads $iterm
-    }
-  }
-  destroy_buffer $inst
-  set fresh [renew_clock_net $input_net]
-  foreach iterm $loads {
-    $iterm connect $fresh
-    lappend ::trimmed [$iterm getInst]
-  }
-  return $fresh
-}
-
-# Buffers left without a load are taken out, up to the first one that still
-# drives something.
-proc remove_unloaded {net} {
-  while {[llength [$net getITerms]] == 1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} break
-    set above [[$driver findITerm A] getNet]
-    utl::info FLW 951 "[$driver getName]: no load left; taken out"
-    destroy_buffer $driver
-    set net $above
-  }
-  if {[llength [$net getITerms]] > 1} {
-    renew_clock_net $net
-  }
-}
-
 # Clock arrivals on the routed extraction, each corner's figure midway
-# between its early and late edge
+# between its early and late edge, and the registers below each clock cell
 sta::worst_slack_cmd max
 set spine_pins [register_clock_pins clk]
 set spine_arrival [dict create]
 set below [dict create]
-set gated [dict create]
 foreach pin $spine_pins {
   set name [get_full_name $pin]
   dict set spine_arrival $name [lindex [clock_arrivals $pin] 0]
-  set cells [clock_ancestors [lindex [sta::sta_to_db_pin $pin] 0]]
-  foreach cell $cells {
+  foreach cell [clock_ancestors [lindex [sta::sta_to_db_pin $pin] 0]] {
     dict lappend below [$cell getName] $name
   }
-  dict set gated $name [expr {[llength $cells] && [string match ICG* [[[lindex $cells end] getMaster] getName]]}]
 }
-set spine_mean [expr {[tcl::mathop::+ {*}[dict values $spine_arrival]] / [dict size $spine_arrival]}]
-proc spine_range {} {
-  set values [dict values $::spine_arrival]
-  return [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+proc dict_mean {values} {
+  return [expr {[tcl::mathop::+ {*}[dict values $values]] / [dict size $values]}]
 }
-utl::info FLW 952 [format "routed spine: %d registers, %s, mean %.1f ps at slow" \
-  [dict size $spine_arrival] [spine_range] $spine_mean]
+proc spine_range {arrivals} {
+  set values [dict values $arrivals]
+  return [format "%.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [dict_mean $arrivals]]
+}
+utl::info FLW 952 "routed spine: [dict size $spine_arrival] registers, [spine_range $spine_arrival] at slow"
 
-# the balancing stages' delays at slow
 set block [ord::get_db_block]
-set destroyed {}
-set balancing [dict create]
-foreach inst [$block getInsts] {
-  if {[string match *leaf_delay_* [$inst getName]] && [$inst findITerm A] ne "NULL"} {
-    dict set balancing [$inst getName] [lindex [stage_delays [$inst getName]] 0]
-  }
-}
-
 # the delay chain ahead of the spine's tree, and the partitions' registers
 set chain [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[string match clk_spine_delay_* [$inst getName]] ? [$inst getName] : [continue]}
@@ -192,216 +132,137 @@ foreach inst [$block getInsts] {
 set views $::env(CWS_PARTITION_VIEWS)
 set inside [list [view_insertion $views/cws_partition_slow.lib] [view_insertion $views/cws_partition_fast.lib]]
 
-# Late and early subtrees
-# On t26's routed tree the spine spread over 129.5 ps at SS. The sequencer's
-# command gate sat behind two repeaters that repair had put on its clock
-# wire (its registers 75 ps after the mean), two leaves hung 68 ps below
-# their repeater over a long wire (60 to 71 ps after the mean), and the
-# distributor's gated load leaves came 53 ps before it. A register more than
-# lift_limit ps after the mean lifts the highest clock cell above it whose
-# registers all stay within subtree_room ps of the mean: the cell's input
-# moves to the input net of the buffer that drives it. A gate is never
-# passed. A register more than sink_limit ps before the mean delays the
-# highest cell above it whose registers stay within subtree_room ps of the
-# mean with one stage like the tree's balancing stages ahead of it. This
-# runs ahead of the moves below, which then see only what it leaves.
-set lift_limit 40
-set sink_limit 40
-set subtree_room 25
-set sink_master BUFx4f_ASAP7_75t_L
-set sink_delay [expr {[dict size $balancing] ? [tcl::mathop::+ {*}[dict values $balancing]] / [dict size $balancing] : 25.0}]
-set input_arrival [dict create]
-proc input_arrival {cell} {
-  if {![dict exists $::input_arrival [$cell getName]]} {
-    set iterm [clock_input $cell]
-    dict set ::input_arrival [$cell getName] \
-      [lindex [clock_arrivals [get_pins [$cell getName]/[[$iterm getMTerm] getName]]] 0]
-  }
-  return [dict get $::input_arrival [$cell getName]]
-}
-proc subtree_range {cell} {
-  set values [lmap name [dict get $::below [$cell getName]] {dict get $::spine_arrival $name}]
-  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-proc shift_subtree {cell delay} {
-  foreach name [dict get $::below [$cell getName]] {
-    dict set ::spine_arrival $name [expr {[dict get $::spine_arrival $name] + $delay}]
-  }
-}
-# the buffer that may be passed above a cell, or NULL
-proc passable_driver {cell} {
-  set driver [net_driver [[clock_input $cell] getNet]]
-  if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} { return NULL }
-  set master [[$driver getMaster] getName]
-  if {![string match BUF* $master] || [string match clk_spine_delay_* [$driver getName]]} { return NULL }
-  return $driver
-}
-# the subtrees as the trims before this stage left them
-set below [dict create]
-foreach pin $spine_pins {
-  foreach cell [clock_ancestors [lindex [sta::sta_to_db_pin $pin] 0]] {
-    dict lappend below [$cell getName] [get_full_name $pin]
-  }
-}
-set lifted 0
-set sunk 0
-for {set round 0} {$round < 3} {incr round} {
-  set changed 0
-  set order [lsort -real -decreasing -stride 2 -index 1 $spine_arrival]
-  foreach {name arrival} $order {
-    if {$arrival - $spine_mean <= $lift_limit} break
-    if {[dict get $spine_arrival $name] - $spine_mean <= $lift_limit} continue
-    set iterm [lindex [sta::sta_to_db_pin [get_pins $name]] 0]
-    foreach cell [lreverse [clock_ancestors $iterm]] {
-      if {![dict exists $below [$cell getName]]} continue
-      set driver [passable_driver $cell]
-      if {$driver eq "NULL"} continue
-      set gain [expr {[input_arrival $cell] - [input_arrival $driver]}]
-      lassign [subtree_range $cell] earliest latest
-      if {$gain <= 0 || $spine_mean - ($earliest - $gain) > $subtree_room} continue
-      utl::info FLW 949 [format "%s: %.1f ps after the mean; %s lifted above %s (%.1f ps, %d registers, %.1f to %.1f ps from the mean)" \
-        $name [expr {[dict get $spine_arrival $name] - $spine_mean}] [$cell getName] [$driver getName] $gain \
-        [llength [dict get $below [$cell getName]]] [expr {$earliest - $gain - $spine_mean}] [expr {$latest - $gain - $spine_mean}]]
-      set input [clock_input $cell]
-      set old_net [$input getNet]
-      $input disconnect
-      $input connect [renew_clock_net [[clock_input $driver] getNet]]
-      lappend trimmed $cell
-      dict set input_arrival [$cell getName] [input_arrival $driver]
-      shift_subtree $cell [expr {-$gain}]
-      set names [dict get $below [$cell getName]]
-      if {[dict exists $below [$driver getName]]} {
-        dict set below [$driver getName] [lmap other [dict get $below [$driver getName]] {
-          expr {$other in $names ? [continue] : $other}
-        }]
-      }
-      remove_unloaded $old_net
-      incr lifted
-      set changed 1
-      break
-    }
-  }
-  set order [lsort -real -increasing -stride 2 -index 1 $spine_arrival]
-  foreach {name arrival} $order {
-    if {$spine_mean - $arrival <= $sink_limit} break
-    if {$spine_mean - [dict get $spine_arrival $name] <= $sink_limit} continue
-    set iterm [lindex [sta::sta_to_db_pin [get_pins $name]] 0]
-    foreach cell [lreverse [clock_ancestors $iterm]] {
-      if {![dict exists $below [$cell getName]] || [string match clk_spine_delay_* [$cell getName]]} continue
-      lassign [subtree_range $cell] earliest latest
-      if {$latest + $sink_delay - $spine_mean > $subtree_room} continue
-      set input [clock_input $cell]
-      set net [$input getNet]
-      if {[net_driver $net] eq "NULL"} continue
-      lassign [$input getAvgXY] found x y
-      set stage [plain_name [$cell getName]]_sink_delay
-      for {set count 1} {[[ord::get_db_block] findInst $stage] ne "NULL"} {incr count} {
-        set stage [plain_name [$cell getName]]_sink_delay_$count
-      }
-      utl::info FLW 948 [format "%s: %.1f ps before the mean; %s delayed by %s (%d registers, %.1f to %.1f ps from the mean)" \
-        $name [expr {$spine_mean - [dict get $spine_arrival $name]}] [$cell getName] $stage \
-        [llength [dict get $below [$cell getName]]] [expr {$earliest + $sink_delay - $spine_mean}] \
-        [expr {$latest + $sink_delay - $spine_mean}]]
-      $input disconnect
-      $input connect [clock_buffer $sink_master $stage $net $x $y]
-      renew_clock_net $net
-      lappend trimmed [[ord::get_db_block] findInst $stage] $cell
-      shift_subtree $cell $sink_delay
-      incr sunk
-      set changed 1
-      break
-    }
-  }
-  if {!$changed} break
-}
-utl::info FLW 939 [format "subtrees: %d lifted, %d delayed by a stage of about %.1f ps; spine %s by the stage delays" \
-  $lifted $sunk $sink_delay [spine_range]]
+# Threshold-voltage balance
+# A clock cell swapped for its twin of another Vt keeps its footprint and
+# pins, so no wire changes and the extraction stays true. The earlier trims
+# here lifted subtrees, added stages and moved registers, and each was judged
+# on the placement estimate of the nets it made: on t26 a lifted leaf then
+# took 129 ps over the long wire that it inherited, where the estimate had
+# put its subtree 14 ps before the mean. Now the latest register's nearest
+# clock cell whose registers all lie on the late side goes one Vt faster
+# (R, L, SL), and the earliest register's nearest cell whose registers all
+# lie on the early side one Vt slower, a cell a round, timed again on the
+# extraction after each swap, until the spine fits vt_window ps either side
+# of its mean at slow. On t26's routed tree this took the spine from 132.3
+# to 94.0 ps at slow with 24 swaps. The spine delay chain is left to the
+# step below.
+set vt_window 45
+set vt_order {R L SL}
 
-# Late registers
-# The tree step balanced the spine's leaves on placement estimates. On t23's
-# routed tree its registers spread over 123.6 ps at SS, against the
-# specification's 100 ps. The latest sat behind the balancing stages
-# (leaf_delay) that the estimate had called for, or behind repeaters on a
-# long leaf wire (u_sequencer/seq_q[4], 81.6 ps after the mean, behind
-# three). A register more than late_limit ps after the mean at SS loses the
-# nearest balancing stage above it, if no register below that stage comes
-# more than early_limit ps before the mean. A register with no such stage
-# that is not behind a clock gate moves to the nearest leaf buffer of the
-# ungated spine within leaf_reach um, whose registers lie near the mean.
-set late_limit 45
-set early_limit 25
-set leaf_reach 40
-set late {}
-dict for {name arrival} $spine_arrival {
-  if {$arrival - $spine_mean > $late_limit} {
-    lappend late [list $arrival $name]
+proc vt_twin {inst step} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return NULL
   }
+  set index [expr {[lsearch $::vt_order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $::vt_order]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${stem}[lindex $::vt_order $index]]
 }
-set removed 0
-set moved 0
-foreach entry [lsort -real -decreasing -index 0 $late] {
-  set name [lindex $entry 1]
-  if {[dict get $spine_arrival $name] - $spine_mean <= $late_limit} continue
-  set iterm [lindex [sta::sta_to_db_pin [get_pins $name]] 0]
-  set done 0
-  foreach cell [clock_ancestors $iterm] {
-    if {![dict exists $balancing [$cell getName]]} continue
-    set delay [dict get $balancing [$cell getName]]
-    set names [dict get $below [$cell getName]]
-    set earliest [tcl::mathfunc::min {*}[lmap other $names {dict get $spine_arrival $other}]]
-    if {$spine_mean - ($earliest - $delay) > $early_limit} continue
-    utl::info FLW 953 [format "%s: %.1f ps after the mean; %s (%.1f ps, %d registers below) taken out" \
-      $name [expr {[dict get $spine_arrival $name] - $spine_mean}] [$cell getName] $delay [llength $names]]
-    foreach other $names {
-      dict set spine_arrival $other [expr {[dict get $spine_arrival $other] - $delay}]
-    }
-    remove_clock_buffer $cell
-    incr removed
-    set done 1
-    break
-  }
-  if {$done} continue
-  if {[dict get $gated $name]} {
-    utl::info FLW 954 [format "%s: %.1f ps after the mean, behind a clock gate, no balancing stage to take out; left" \
-      $name [expr {[dict get $spine_arrival $name] - $spine_mean}]]
-    continue
-  }
 
-  # the nearest ungated leaf whose registers lie within 10 ps of the mean
-  set flop [$iterm getInst]
-  set best NULL
-  set best_distance $leaf_reach
-  foreach leaf [$block getInsts] {
-    if {![string match clkbuf_leaf_*_clk_regs [$leaf getName]]} continue
-    set names [expr {[dict exists $below [$leaf getName]] ? [dict get $below [$leaf getName]] : {}}]
-    if {![llength $names] || [dict get $gated [lindex $names 0]]} continue
-    set leaf_mean [expr {[tcl::mathop::+ {*}[lmap other $names {dict get $spine_arrival $other}]] / [llength $names]}]
-    if {abs($leaf_mean - $spine_mean) > 10} continue
-    set distance [distance_um $flop $leaf]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-      set best_mean $leaf_mean
+proc spine_arrivals_now {} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach pin $::spine_pins {
+    dict set arrivals [get_full_name $pin] [lindex [clock_arrivals $pin] 0]
+  }
+  return $arrivals
+}
+
+# one swap toward the window: {cell old-master new-master register offset}, or {}
+proc vt_swap_once {arrivals mean late_limit early_limit} {
+  set order [lsort -real -stride 2 -index 1 $arrivals]
+  foreach {step limit sequence} [list 1 $late_limit [lreverse $order] -1 $early_limit $order] {
+    foreach {a b} $sequence {
+      # lreverse turns each name-arrival pair round
+      if {$step > 0} { lassign [list $b $a] name arrival } else { lassign [list $a $b] name arrival }
+      set by [expr {$step * ($arrival - $mean)}]
+      if {$by <= $limit} break
+      set iterm [lindex [sta::sta_to_db_pin [get_pins $name]] 0]
+      foreach cell [clock_ancestors $iterm] {
+        if {![dict exists $::below [$cell getName]]} continue
+        set twin [vt_twin $cell $step]
+        if {$twin eq "NULL"} continue
+        # the whole subtree lies on the same side of the mean
+        set values [lmap other [dict get $::below [$cell getName]] {dict get $arrivals $other}]
+        if {$step > 0 && [tcl::mathfunc::min {*}$values] - $mean < -$early_limit / 2.0} continue
+        if {$step < 0 && [tcl::mathfunc::max {*}$values] - $mean > $late_limit / 2.0} continue
+        set old [[$cell getMaster] getName]
+        $cell swapMaster $twin
+        return [list [$cell getName] $old [$twin getName] $name $by]
+      }
     }
   }
-  if {$best eq "NULL"} {
-    utl::warn FLW 954 [format "%s: %.1f ps after the mean, no balancing stage to take out and no leaf within %g um; left" \
-      $name [expr {[dict get $spine_arrival $name] - $spine_mean}] $leaf_reach]
-    continue
-  }
-  set old_net [$iterm getNet]
-  $iterm disconnect
-  set leaf_net [renew_clock_net [[$best findITerm Y] getNet]]
-  $iterm connect $leaf_net
-  lappend trimmed $flop
-  remove_unloaded $old_net
-  utl::info FLW 955 [format "%s: %.1f ps after the mean; moved to %s, %.1f um away, whose registers are at %.1f ps" \
-    $name [expr {[dict get $spine_arrival $name] - $spine_mean}] [$best getName] $best_distance $best_mean]
-  dict set spine_arrival $name $best_mean
-  incr moved
+  return {}
 }
-utl::info FLW 956 [format "late registers: %d balancing stages taken out, %d registers moved; spine %s by the stage delays" \
-  $removed $moved [spine_range]]
+
+set vt_swaps 0
+for {set round 0} {$round < 200} {incr round} {
+  set spine_arrival [spine_arrivals_now]
+  set swap [vt_swap_once $spine_arrival [dict_mean $spine_arrival] $vt_window $vt_window]
+  if {![llength $swap]} break
+  lassign $swap cell old new register by
+  utl::info FLW 948 [format "%s: %.1f ps from the mean; %s %s -> %s" $register $by $cell $old $new]
+  # same footprint and pins: not legalised, its nets keep their wires
+  dict set before $cell $new
+  incr vt_swaps
+}
+# the budgets' reference pin may be a swapped cell's
+constraints_again
+set spine_arrival [spine_arrivals_now]
+utl::info FLW 949 "clock Vt balance: $vt_swaps swaps; spine [spine_range $spine_arrival] at slow"
+
+# Reset synchronisers on one leaf
+# The spine's reset synchroniser is cleared by the core's. In t26 the tree
+# step left its last stage on a leaf of its own, 80 ps after the core
+# synchroniser's leaf at FF, and the clear's removal check missed by 9 ps
+# there; delay on the clear instead broke setup through the flop's clear arc
+# into the spine's reset tree. Every synchroniser stage that is not on the
+# leaf of the core synchroniser's last stage moves onto it, so that the
+# check shares the whole clock path. A leaf left without loads is taken out
+# with each buffer above it that then drives nothing. The leaf net that
+# gains the stage is made anew; the net above a removed buffer keeps its
+# extraction, with the branch to that buffer still in it.
+proc db_flop {name} {
+  return [sta::sta_to_db_inst [get_cells $name]]
+}
+set reset_leaf [[[db_flop {u_core_reset_sync/stage_q[1]$_DFF_PN0_}] findITerm CLK] getNet]
+set reset_moves {}
+foreach name {u_core_reset_sync/stage_q[0]$_DFF_PN0_ u_spine_reset_sync/stage_q[0]$_DFF_PN0_
+    u_spine_reset_sync/stage_q[1]$_DFF_PN0_} {
+  set clock [[db_flop $name] findITerm CLK]
+  if {[$clock getNet] ne $reset_leaf} {
+    lappend reset_moves $clock
+  }
+}
+if {[llength $reset_moves]} {
+  set reset_leaf [renew_clock_net $reset_leaf]
+  foreach clock $reset_moves {
+    set old_net [$clock getNet]
+    $clock disconnect
+    $clock connect $reset_leaf
+    lappend trimmed [$clock getInst]
+    utl::info FLW 953 "[[$clock getInst] getName]: moved from [$old_net getName] to [$reset_leaf getName]"
+    while {[llength [$old_net getITerms]] == 1} {
+      set driver [net_driver $old_net]
+      if {$driver eq "NULL"} break
+      set input [[clock_input $driver] getNet]
+      foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          $iterm disconnect
+        }
+      }
+      utl::info FLW 953 "[$driver getName]: left without loads, taken out"
+      odb::dbInst_destroy $driver
+      if {[$old_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$old_net getWire]
+      }
+      odb::dbNet_destroy $old_net
+      set old_net $input
+    }
+  }
+}
 
 # Spine delay against the routed partition feed
 # The tree step set the delay chain ahead of the spine's tree on placement
@@ -453,8 +314,6 @@ while {$stages < 8} {
 }
 utl::info FLW 958 [format "%d stages added to the chain: partitions' registers %+.1f / %+.1f ps from the spine's mean" \
   $stages {*}$offset]
-
-set trimmed [lmap inst $trimmed {expr {$inst in $destroyed ? [continue] : $inst}}]
 
 # The spine's spread and the partitions' offsets at both corners
 proc report_spine_clock {stage} {

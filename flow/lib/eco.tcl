@@ -29,7 +29,12 @@ proc eco_place_and_route {changed stem} {
   eco_detailed_route $stem
 }
 
-proc eco_place_and_global_route {changed stem} {
+# On the top the incremental end stopped on congestion (GRT-0232) with about
+# 200 cells changed (t26), and the same edits, let through once, then routed
+# in detail with no violation. Only the changed nets are routed in detail,
+# over the untouched wires of the rest, so the top passes -allow_congestion
+# here; the detailed route's violation count is the judge.
+proc eco_place_and_global_route {changed stem {grt_args {}}} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -61,7 +66,7 @@ proc eco_place_and_global_route {changed stem} {
   }
   utl::info FLW 961 "$stem: [llength $changed] cells legalised, [llength $nets] nets to route again"
 
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt {*}$grt_args
 }
 
 # The router can stop on a pin of an untouched instance that has no access
