@@ -1,13 +1,140 @@
-# cws_top closing ECO: last hold misses of the routed ECO mended by Vt swaps, no routing
+# cws_top closing ECO: last setup and hold misses of the routed ECO mended by Vt swaps, no routing
+# Reads the slew round's 6_2_route and writes the variant's 6_1_fill.
 source $::env(CWS_FLOW_DIR)/lib/eco.tcl
 
-set eco_db $::env(RESULTS_DIR)/6_1_fill.odb
+set eco_db $::env(RESULTS_DIR)/6_2_route.odb
 source $::env(CWS_FLOW_DIR)/cws_top/eco_session.tcl
 foreach corner $corners {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco.spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco_slew.spef
 }
 constraints_again
 report_eco "routed"
+
+# Targets of both swap stages, in ps
+set hold_target 4
+set swap_setup_floor 1
+
+# Faster flavours, and a cell's worst hold slack
+set faster {R L L SL}
+proc faster_master {inst} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem[dict get $::faster $flavour]]
+}
+proc eco_cell_hold {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Slew misses
+# A pin still over 95% of the limit after the slew round has its driver
+# swapped to the next faster flavour, a flavour a round. On t26's first
+# route this took five buffer inputs from up to 429 ps to up to 376 ps at
+# SS, not under the 320 ps limit, hence the slew round. A swap that leaves
+# any pin of the driver under the hold target, or under where it stood, is
+# undone.
+set slew_limit 320
+proc slew_misses {limit} {
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $limit} {
+      lappend pins [get_full_name $pin] $slew
+    }
+  }
+  return $pins
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  foreach {name slew} [slew_misses [expr {0.95 * $slew_limit}]] {
+    set driver ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      set driver [get_full_name [get_cells -of_objects $pin]]
+    }
+    if {$driver eq ""} continue
+    set inst [sta::sta_to_db_inst [get_cells $driver]]
+    set master [faster_master $inst]
+    if {$master eq "NULL"} continue
+    set old [[$inst getMaster] getName]
+    set hold_before [eco_cell_hold $driver]
+    $inst swapMaster $master
+    if {[eco_cell_hold $driver] < min($hold_before, $hold_target)} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      continue
+    }
+    utl::info FLW 968 [format "round %d, %s: %.1f ps; %s %s -> %s" $round $name $slew $driver $old [$master getName]]
+    incr changed
+  }
+  constraints_again
+  if {!$changed} break
+}
+report_check_types -max_slew -scenes slow -max_count 10 -format end
+
+# Setup misses
+# The route can give a net far more wire than the session's estimate: in
+# t26 the distribution net from u_distributor/in_data_q[181] to the load
+# registers across the spine came out 57 ps slower, -49.3 ps at SS. A cell
+# on a missing path goes to the next faster flavour of the same size (RVT,
+# LVT, SLVT), which keeps its footprint and pins, so that no wire changes.
+# The cell with the largest delay goes first, one cell a path a round. A
+# swap that leaves any pin of the cell under the hold target at either
+# corner, or under where it stood, is undone.
+set setup_target 3
+set sped {}
+set kept_slow {}
+for {set round 1} {$round <= 12} {incr round} {
+  # names and delays first: a swap frees the paths that STA returned
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target \
+      -group_path_count 200 -endpoint_path_count 1] {
+    set cells {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && $previous ne ""} {
+        lappend cells [list [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $previous}]]
+      }
+      set previous $arrival
+    }
+    dict set ends [get_full_name [get_property $path endpoint]] [lsort -real -decreasing -index 1 $cells]
+  }
+  if {![dict size $ends]} break
+  set changed 0
+  dict for {end cells} $ends {
+    foreach entry $cells {
+      set name [lindex $entry 0]
+      if {$name in $kept_slow} continue
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      set master [faster_master $inst]
+      if {$master eq "NULL"} continue
+      set old [[$inst getMaster] getName]
+      set hold_before [eco_cell_hold $name]
+      $inst swapMaster $master
+      if {[eco_cell_hold $name] < min($hold_before, $hold_target)} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        lappend kept_slow $name
+        continue
+      }
+      lappend sped $name
+      utl::info FLW 966 [format "round %d, %s: %s %s -> %s" $round $end $name $old [$master getName]]
+      incr changed
+      break
+    }
+  }
+  constraints_again
+  if {!$changed} break
+}
+utl::info FLW 967 "[llength [lsort -unique $sped]] cells swapped to a faster flavour, [llength $kept_slow] kept for hold"
+report_eco "after the setup swaps"
 
 # Vt swaps
 # The ECO's route gave six load_data pins of u_partition3 up to 5.6 ps of
@@ -19,8 +146,6 @@ report_eco "routed"
 # slack at SS is undone. That is below the ECO's own 5 ps margin, but
 # these slacks come from the routed database's extraction, and sign-off
 # read t23's routed top within 0.05 ps of the flow.
-set hold_target 4
-set swap_setup_floor 1
 
 # Input-port hold read 9 to 17 ps better here than in sign-off in t24 to t26
 # while the SDC picked its reference pin before the extraction was read (the
@@ -102,13 +227,6 @@ report_eco "after the Vt swaps"
 # drive only the next stage on its clock pin) go to the next faster flavour.
 # The swap is undone if setup at SS falls under 1 ps or hold at FF under
 # where it stood.
-set faster {R L L SL}
-proc faster_master {inst} {
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavour]} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster $stem[dict get $::faster $flavour]]
-}
 set blocks {}
 foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes fast -slack_max $port_hold_target \
     -group_path_count 200 -endpoint_path_count 1] {
@@ -151,7 +269,7 @@ foreach name $blocks {
   constraints_again
   set setup_after [sta::worst_slack -max -scene slow]
   set hold_after [sta::worst_slack -min -scene fast]
-  if {$setup_after < $swap_setup_floor || $hold_after < min($hold_before, $hold_target)} {
+  if {$setup_after < min($setup_before, $swap_setup_floor) || $hold_after < min($hold_before, $hold_target)} {
     foreach {stage old} $undo {
       $stage swapMaster [[ord::get_db] findMaster $old]
     }

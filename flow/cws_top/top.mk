@@ -184,15 +184,21 @@ $(TOP_ECO)/6_0_eco_grt.odb: $(TOP)/6_final.odb cws_top/eco.tcl cws_top/eco_clock
 
 # Each detailed route starts in a new session. One that stops on a pin
 # without access writes the database again with that instance's wires taken
-# out and marks it for the next attempt. The last hold misses of the routed
-# database are then mended by Vt swaps, which need no routing.
-$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/6_0_eco_grt.odb cws_top/eco_route.tcl cws_top/eco_hold.tcl $(ECO_SCRIPTS)
+# out and marks it for the next attempt. Slew misses on the routed wires are
+# then repaired on the extraction and routed again, and the last slew, setup
+# and hold misses mended by Vt swaps, which need no routing.
+$(TOP_ECO)/6_1_route.odb: $(TOP_ECO)/6_0_eco_grt.odb cws_top/eco_route.tcl $(ECO_SCRIPTS)
 	routed=0; for attempt in 1 2 3; do \
 	  if $(call top_run,cws_top/eco_route.tcl,6_0_eco_route_$$attempt,FLOW_VARIANT=eco CWS_PARTITION_VIEWS=$(TOP_VIEWS)); then \
 	    routed=1; break; \
 	  fi; \
 	  test -f $<.retry || break; \
 	done; test $$routed = 1
+
+$(TOP_ECO)/6_2_route.odb: $(TOP_ECO)/6_1_route.odb cws_top/eco_slew.tcl $(ECO_SCRIPTS)
+	$(call top_run,cws_top/eco_slew.tcl,6_0_eco_slew,FLOW_VARIANT=eco CWS_PARTITION_VIEWS=$(TOP_VIEWS))
+
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/6_2_route.odb cws_top/eco_hold.tcl $(ECO_SCRIPTS)
 	$(call top_run,cws_top/eco_hold.tcl,6_0_eco_hold,FLOW_VARIANT=eco CWS_PARTITION_VIEWS=$(TOP_VIEWS))
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
