@@ -257,7 +257,6 @@ repair_design -slew_margin 20
 # Output ports: the resizer does not judge a port's own slew (apb_prdata[12]
 # stayed at 320.6 ps in t10 and t12). A port over 85% of the limit gets its
 # driver two sizes up.
-set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f}
 # (The port's slew_max property gives the falling slew only, 264 ps against
 # 320.6 ps rising at apb_prdata[12] in t12, so both edges are read.)
 foreach port [all_outputs] {
@@ -270,14 +269,14 @@ foreach port [all_outputs] {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt]
-      || [lsearch $sizes $size] < 0} {
+  set bigger [expr {$driver eq "" ? "" : [eco_bigger_buffer $driver 2]}]
+  if {$bigger eq ""} {
     utl::warn FLW 973 [format "%s: %.1f ps, driver not a buffer of the list; left" [get_full_name $port] $slew]
     continue
   }
-  set bigger [lindex $sizes [expr {min([lsearch $sizes $size] + 2, [llength $sizes] - 1)}]]_ASAP7_75t_$vt
+  set old [[$driver getMaster] getName]
   replace_cell [get_cells [$driver getName]] $bigger
-  utl::info FLW 974 [format "%s: %.1f ps; %s %s -> %s" [get_full_name $port] $slew [$driver getName] $size $bigger]
+  utl::info FLW 974 [format "%s: %.1f ps; %s %s -> %s" [get_full_name $port] $slew [$driver getName] $old $bigger]
 }
 # The resizer's own buffer removal would stop incremental global routing
 # (GRT-0703, as in t25's first session), so setup repair leaves buffers in.

@@ -21,6 +21,18 @@ proc eco_changed_since {before} {
   return $changed
 }
 
+# A buffer's master some sizes up, in its own flavour, or "" for a cell
+# that is not a buffer of the list
+set eco_buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f}
+proc eco_bigger_buffer {inst steps} {
+  if {![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]
+      || [lsearch $::eco_buffer_sizes $size] < 0} {
+    return ""
+  }
+  set index [expr {min([lsearch $::eco_buffer_sizes $size] + $steps, [llength $::eco_buffer_sizes] - 1)}]
+  return [lindex $::eco_buffer_sizes $index]_ASAP7_75t_$vt
+}
+
 # Legalises the changed cells with every other cell locked, then routes their
 # nets again. The global router must have been started incrementally before
 # the edits.
