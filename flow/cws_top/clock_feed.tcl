@@ -183,6 +183,51 @@ proc clock_buffer {master name input x y} {
   return $output
 }
 
+# A clock net whose pins change is made anew under a name of its own, so that
+# the extraction read again below leaves it to the placement estimate instead
+# of giving it the wires of its old pins.
+proc renew_clock_net {net} {
+  set block [ord::get_db_block]
+  set stem [plain_name [$net getName]]_trim
+  set name $stem
+  for {set count 1} {[$block findNet $name] ne "NULL"} {incr count} {
+    set name ${stem}_$count
+  }
+  set fresh [odb::dbNet_create $block $name]
+  $fresh setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+    if {[$iterm isOutputSignal] && [info exists ::trimmed]} {
+      lappend ::trimmed [$iterm getInst]
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbNet_destroy $net
+  return $fresh
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 # Each partition's registers sit behind its own tree, whose insertion delay
 # its timing views give as min and max clock tree paths. The partitions are
 # fed from the clock port through a buffer at the port, one in the middle of

@@ -3,51 +3,6 @@
 # incrementally and the lists before (cell masters) and trimmed open.
 source $::env(CWS_FLOW_DIR)/cws_top/clock_feed.tcl
 
-# A clock net whose pins change is made anew under a name of its own, so that
-# the extraction read again below leaves it to the placement estimate instead
-# of giving it the wires of its old pins.
-proc renew_clock_net {net} {
-  set block [ord::get_db_block]
-  set stem [plain_name [$net getName]]_trim
-  set name $stem
-  for {set count 1} {[$block findNet $name] ne "NULL"} {incr count} {
-    set name ${stem}_$count
-  }
-  set fresh [odb::dbNet_create $block $name]
-  $fresh setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $fresh
-    if {[$iterm isOutputSignal]} {
-      lappend ::trimmed [$iterm getInst]
-    }
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  odb::dbNet_destroy $net
-  return $fresh
-}
-
-proc clock_input {inst} {
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 # The clock cells above a register, from its leaf up to the port, through
 # the clock gates
 proc clock_ancestors {iterm} {

@@ -195,7 +195,7 @@ $(TOP_ECO)/6_1_route.odb: $(TOP_ECO)/6_0_eco_grt.odb cws_top/eco_route.tcl $(ECO
 	  test -f $<.retry || break; \
 	done; test $$routed = 1
 
-$(TOP_ECO)/6_2_route.odb: $(TOP_ECO)/6_1_route.odb cws_top/eco_slew.tcl $(ECO_SCRIPTS)
+$(TOP_ECO)/6_2_route.odb: $(TOP_ECO)/6_1_route.odb cws_top/eco_slew.tcl cws_top/clock_feed.tcl $(ECO_SCRIPTS)
 	$(call top_run,cws_top/eco_slew.tcl,6_0_eco_slew,FLOW_VARIANT=eco CWS_PARTITION_VIEWS=$(TOP_VIEWS))
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/6_2_route.odb cws_top/eco_hold.tcl $(ECO_SCRIPTS)
