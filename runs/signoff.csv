@@ -17,16 +17,16 @@ cws_partition,wire_length_um,324629
 cws_top,bench_pixels_per_kilocycle,1777.78
 cws_top,bench_steady_from_ns,9973
 cws_top,bench_steady_to_ns,21661.8
-cws_top,cell_area_um2,3479.69
+cws_top,cell_area_um2,3308.81
 cws_top,core_area_um2,153732
 cws_top,die_area_um2,153792
 cws_top,excepted_endpoints,11667
 cws_top,exceptions,22
-cws_top,hold_slack_ns,0.00098
+cws_top,hold_slack_ns,0.004705
 cws_top,max_delays_ns,10.892
 cws_top,period_ns,0.892
-cws_top,power_mw,232.15
-cws_top,setup_slack_ns,0.001584
-cws_top,synth_cells,14856
+cws_top,power_mw,232.328
+cws_top,setup_slack_ns,0.005208
+cws_top,synth_cells,14893
 cws_top,timed_endpoints,21060
-cws_top,wire_length_um,357514
+cws_top,wire_length_um,363870

@@ -473,11 +473,21 @@ blank until a run reaches global and detailed routing.
      - :doc:`t26_release`
    * - t26
      - ``cws_top``
-     - release 1.3's sources with the fifth repair, synthesis to route, then closing ECOs: the first that routed missed setup, hold, slew and the spine skew (``--only slack,electrical`` and the clock-tree check); the next stopped in global route on congestion
+     - release 1.3's sources with the fifth repair, synthesis to route, then closing ECOs: the first that routed missed setup, hold, slew and the spine skew (``--only slack,electrical`` and the clock-tree check); the next stopped in global route on congestion; the first figures below are from that first routed ECO
      - -26.4 (first routed ECO)
      - -271
      - -33.2 (first routed ECO, SS)
      -
      - 0 (detailed route)
      - 14,900 cells after synthesis
+     - :doc:`t26_release`
+   * - t26
+     - ``cws_top``
+     - closing ECO by Vt balance of the routed clock, a slew round on the extraction and Vt swaps for the last misses: sign-off PASS, 30 checks, release run PASS; flat timing and the top's clock-tree check pass
+     - +5.18
+     - 0
+     - +4.69 (FF)
+     -
+     - 0
+     - 14,893 cells after synthesis (sign-off's count)
      - :doc:`t26_release`
