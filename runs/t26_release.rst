@@ -116,8 +116,8 @@ The four slew misses are on signal nets that the ECO routed again
 (``net11446`` from ``place11447``, a BUFx2 with two loads, among them) and
 were not analysed further.
 
-The closing ECO
----------------
+The second closing ECO
+----------------------
 
 Every session of the top's ECO now reads the constraints again after its
 extraction and after each round of swaps, and the lift step runs ahead of
@@ -185,17 +185,168 @@ The first routed closing ECO, and its clock nets:
 
 .. image:: pictures/cws_top_clocks_t26.png
 
+The closing ECO by Vt balance
+-----------------------------
+
+Three estimators were set against the extraction of t26's routed base
+(3,378 spine registers, clock arrival at SS, one session)::
+
+   PROBE spef n=3378 mean 563.6 min 506.5 max 645.4 spread 138.9
+   PROBE placement diff (est - spef): mean 87.3 sd 34.2 min -8.5 max 225.0
+   PROBE global_route diff (est - spef): mean 63.6 sd 11.6 min 47.3 max 104.1
+
+(the estimates with the platform's wire values, as the ECO's sessions set
+them). The placement estimate scatters by 34 ps about the routed arrival and
+the global-route estimate by 12 ps, with a 57 ps range; neither is close
+enough to place clock cells by. So the ECO no longer balances the tree by
+moving clock pins on an estimate. Its clock stage swaps clock cells between RVT, LVT and SLVT,
+which keeps every footprint and wire, so that each swap is judged on the
+extraction itself: the latest register's nearest clock cell whose
+registers all lie on the late side goes one flavour faster, the earliest
+register's nearest cell whose registers all lie on the early side one
+flavour slower, one swap a round, until the spine fits 45 ps either side
+of its mean. On t26's base it swapped 25 cells: 17 one flavour faster (the
+command gate, its branch and the repeater ahead of it, the two long leaves
+and the tree above them, the reset synchroniser's leaf, and three cells of
+partition 0's load gate) and eight of partition 3's load-gate leaves to
+RVT::
+
+   [INFO FLW-0952] routed spine: 3378 registers, 471.5 to 603.8 ps, mean 524.9 ps at slow
+   [INFO FLW-0949] clock Vt balance: 25 swaps; spine 478.9 to 571.8 ps, mean 523.5 ps at slow
+
+The other clock trims of the stage (lifts, added stages, register moves,
+the reset synchronisers hung on the nearest leaf, far registers moved) are
+gone. The spine's delay chain is still set against the partitions (five
+stages added; -22.4 / +15.3 ps at SS / FF).
+
+Two misses followed, each found in the first session's log and mended in
+the scripts before the route:
+
+- The spine reset synchroniser's last stage sat on a leaf of its own, 80 ps
+  after the core synchroniser's leaf at FF, and the removal check on its
+  clear missed by 9.1 ps at FF. The ECO's last hold round put three
+  buffers on the clear, because it judged setup only to the pin (the
+  recovery check, +689 ps) and not through the flop's clear arc into the
+  spine's reset tree, whose setup then missed by 60.2 ps. The hold rounds
+  now need setup slack on every path through the pin, and the stage moves
+  that flop onto the core synchroniser's leaf, 9 um away, taking out the
+  leaf and balancing stage that it leaves without loads.
+- The incremental global route stopped on congestion (``GRT-0232``) again
+  with only 200 cells changed. It now runs with ``-allow_congestion``,
+  since only the changed nets are routed in detail; the detailed route's
+  violation count is the judge.
+
+The session then read setup +8.13 ps and hold +18.10 / +15.00 ps at SS /
+FF before the detailed route (1,030 cells legalised, 1,999 nets routed
+again), which ended with no violation. On the route's extraction::
+
+   [INFO FLW-0960] after: setup WNS -49.32 ps at slow; hold WNS -2.11 / -11.40 ps at slow / fast
+
+and sign-off's timing and electrical groups and the project's clock-tree
+check on that database (before the stages below) read setup -49.3 ps on
+four load-register paths of ``in_data_q[181]`` and ``[219]``, five buffer
+inputs over the slew limit (up to 429 ps at SS), and::
+
+   pass  slow/clk/registers               3378 registers, arrival 566.9 to 656.8 ps, insertion (mean) 611.4 ps, skew 89.8 ps (limit 100)
+   pass  fast/clk/registers               3378 registers, arrival 346.8 to 421.7 ps, insertion (mean) 374.6 ps, skew 74.9 ps (limit 100)
+   pass  slow/clk/u_partition3            pin 340.7 ps, registers inside 517.3 to 641.7 ps by the view, top mean 611.4 ps, middle -31.9 ps from it (limit 50)
+   PASS clock_tree: cws_top
+
+The slow paths and the slew misses are on nets that the ECO's repair had
+buffered on its estimate and that the router took round the spine's
+congestion: ``net11449`` runs 54 um in a straight line from ``place11450``
+to ``wire18164`` and was extracted at 32.5 fF. Two stages were added after
+the route, each writing its own database:
+
+- a slew round on the route's extraction (``eco_slew.tcl``): the driver of
+  a pin over 90% of the limit goes two sizes up, and a pin more than 15%
+  over gets a buffer halfway along the line, since sizing and SLVT took
+  ``wire18164/A`` only from 429 to 335 ps. The resizer's own
+  ``repair_design`` found the nine pins on the extraction and changed
+  nothing, as it judges each net on its own estimate;
+- Vt swaps for the last slew and setup misses, ahead of the hold swaps:
+  the slowest cell on a missing path goes one flavour faster while no pin
+  of it falls under the hold target. On the first route three swaps took
+  setup from -49.3 to +5.4 ps.
+
+The slew round on t26's route sized up three drivers, split the three
+longest wires halfway and split one clock leaf::
+
+   [INFO FLW-0938] wire18164/A: 429.1 ps; eco_slew_0 inserted halfway from place11450
+   [INFO FLW-0938] wire18216/A: 367.1 ps; place11492 BUFx3_ASAP7_75t_R -> BUFx6f_ASAP7_75t_R
+   [INFO FLW-0939] clkbuf_leaf_15_clk_regs: 8 clock pins over 64 ps at SS moved to clkbuf_leaf_15_clk_regs_split at (216.2, 168.4) um
+
+The leaf split answers sign-off's ``clocks`` check, which a full sign-off
+run of the database before it had failed alone (29 checks passed)::
+
+   FAIL  clocks       14 of 16 items passed, 395 s
+           fail slew/func/TT: 65.618 ps (at most 60), u_distributor/gen_load[3].part_valid_q$_SDFF_PN0_/CLK; 8 of 4140 pins over
+
+``clkbuf_leaf_15_clk_regs`` drove registers from x = 124 to 222 um; its far
+eight pins had read 62.2 ps at TT on the base already. An SLVT or a larger
+leaf buffer gave 64.1 and 63.2 ps (probe sessions, not kept), since the wire
+dominates. The round routed clean (7 cells legalised, 14 nets), and the
+last stage read::
+
+   [INFO FLW-0960] routed: setup WNS -12.88 ps at slow; hold WNS -2.44 / -11.69 ps at slow / fast
+   [INFO FLW-0966] round 1, u_distributor/gen_load[1].part_data_q[219]$_DFF_P_/D: place11865 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+   [INFO FLW-0960] after the setup swaps: setup WNS 5.21 ps at slow; hold WNS -2.44 / -11.69 ps at slow / fast
+   [INFO FLW-0960] after the Vt swaps: setup WNS 5.21 ps at slow; hold WNS 13.22 / 4.70 ps at slow / fast
+
+with the worst data slew at 305.6 ps at SS and no register clock pin over
+52 ps at TT.
+
+How the stages were run: each stage of ``make -C flow top-eco`` was run on
+t26's base with the stages before it marked as built (``make -o``). The
+first pass ran as the scratch flow variant ``eco2`` and its database was
+copied into ``eco``; the route ran once, before the route and the swap
+stage were given databases of their own.
+Until commit ``37ee43e`` the route and the last swap stage wrote one
+database, so the route's own database for the later stages was recovered by
+undoing the first swap session's ten logged Vt swaps (a scratch script, not
+kept). Each stage took: first pass 2 minutes, detailed route 26 minutes,
+slew round 38 minutes (most of it the detailed route of 14 nets through
+the spine's congestion), last swaps 2 minutes, final report and GDS 5
+minutes.
+
+Sign-off
+--------
+
+The top's sign-off run with ``--record`` on the final database::
+
+   SIGNOFF PASS cws_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   figures: ... synth_cells=14893 ... power_mw=232.33 period_ns=0.892 setup_slack_ns=0.005208 hold_slack_ns=0.004705 ...
+
+with spine skew 89.7 ps and port registers within 38.5 ps of the mean (its
+``clocks`` figures), the drop at 1.38% of the supply at peak load, drc 0
+judged markers and the router's violations 0. The top's release bars
+(``--release``) passed: ``SIGNOFF PASS cws_top: 31 passed; not applicable: frozen, antenna, rebuilt``. The partition's run (p14) is unchanged.
+
+The project's 13 checks pass on the final databases of p14 and t26
+(``make checks-layout``, then ``make checks-signoff`` after the sign-off
+run). Among their figures:
+
+- flat timing across the levels: setup +20.0 ps at SS, hold +11.4 ps at SS
+  and +4.7 ps at FF in func, the same hold in shift, every register timed;
+- the top's clock tree: spine registers 567.0 to 656.7 ps at SS (skew
+  89.7 ps, 74.9 ps at FF), the partitions' registers -23.5 to -32.2 ps
+  from the spine's mean at SS and +8.2 to +14.2 ps at FF (limit 50 ps);
+- drop at 1.25 times peak load: top alone 0.97% (VDD) and 1.73% (VSS), with
+  each partition's own drop added at most 1.35% (VDD) and 2.15% (VSS);
+- SLVT 21.1% over the whole; result latency at most 15 edges from the bank
+  read and 16 from the codebook read; the broadcast check passes.
+
+``make views`` built every view on these databases with its checks passing.
+
+
 What was not run
 ----------------
 
-No closing ECO of t26 reached a full sign-off run, so drc, lvs, ir,
-routing, clocks and the rest were not judged on t26; only the timing and
-electrical groups and the project's clock-tree and flat timing checks were
-run, on the first routed ECO. The views, the top's release bars and the
-other layout checks were not run on t26.
+One ``make release`` of release 1.3 from an empty build folder was not run;
+the databases above were built stage by stage as described.
 
-What comes next: judge clock changes on routed wires before the repairs
-(a global route and its parasitics, or the flow's clock-tree step itself
-with the lifts and stages built in), so that the repairs see the delays
-that the router gives; and find where the incremental global route
-overflows with the 159 hold buffers that the correct reference calls for.
+The routed top after its closing ECO, and its clock nets:
+
+.. image:: pictures/cws_top_route_t26_vt.png
+
+.. image:: pictures/cws_top_clocks_t26_vt.png

@@ -483,7 +483,7 @@ blank until a run reaches global and detailed routing.
      - :doc:`t26_release`
    * - t26
      - ``cws_top``
-     - closing ECO by Vt balance of the routed clock, a slew round on the extraction and Vt swaps for the last misses: sign-off PASS, 30 checks, release run PASS; flat timing and the top's clock-tree check pass
+     - closing ECO by Vt balance of the routed clock, a slew round on the extraction and Vt swaps for the last misses: sign-off PASS, 30 checks, release run PASS, 31 checks; flat timing and the top's clock-tree check pass
      - +5.18
      - 0
      - +4.69 (FF)

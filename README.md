@@ -10,7 +10,7 @@ partition, `cws_partition`, each with 16 blend lanes and six 64x256 SRAMs; the
 top holds the stream distributor, the batch sequencer, the wedge codebook in
 three 256x128 SRAMs, the result collector and the APB registers.
 
-![cws_top after routing and its closing ECO, run t21 (make release at 4af1bd1), signed off in the same run; release 1.2](runs/pictures/cws_top_route_t21.png)
+![cws_top after routing and its closing ECO, run t26, signed off; release 1.3](runs/pictures/cws_top_route_t26_vt.png)
 
 ## Release 1.3
 
@@ -60,45 +60,51 @@ configuration stay in `eco/`, outside the build and CI; they run at commit
 
 ### Sign-off of release 1.3
 
-Release 1.3 is **not declared**. Its partition passes the sign-off command
-and its release bars. Its top, laid out again from the sources with the
-fifth repair (run t26, `runs/t26_release.rst`), is not signed off: its
-closing ECO has not yet given a database that passes.
-
-The partition's sources are release 1.2's, and its rebuild from an empty
-build folder (p14) repeats p12 and p13 exactly. Its sign-off run with
-`--record` left `runs/signoff.csv` unchanged, and its release bars pass:
+Release 1.3 is signed off at both levels: the partition by p14 and the
+top by t26 with its closing ECO (`runs/t26_release.rst`). Both runs were
+built from the sources with all five repairs, and the top's sign-off run
+wrote its figures with `--record`:
 
     SIGNOFF PASS cws_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS cws_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cws_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Release bars (`--release`): the partition's pass with 29 checks (p14),
+and the top's with 31 (`SIGNOFF PASS cws_top: 31 passed`). The 13 project checks pass on both final
+databases (`make checks-layout` and `make checks-signoff`: 13 of 13), and `make views` built every view with its checks
+passing.
+
+What was not done: release 1.3 was not built and signed off by one `make
+release` from an empty build folder, as release 1.2 was. The top's closing
+ECO was developed on t26's routed base and its stages run one at a time
+(`make -C flow top-eco` with the earlier stages marked as built); when the
+route and the swap stage still wrote one database, the route's own
+database was recovered for the later stages by undoing the swap stage's
+logged Vt swaps, a scratch script that is not in the repository. A clean
+`make release` at this commit runs the same scripts from the sources and
+has not been run.
+
+The partition's sources are release 1.2's, and its rebuild from an empty
+build folder (p14) repeats p12 and p13 exactly; its sign-off run with
+`--record` left `runs/signoff.csv` unchanged.
 
 The top's flow (t26) routed clean in 36 minutes of detailed routing. Its
-closing ECO gained a step that lifts late clock subtrees above a buffer
-and delays early ones by a stage, and its sessions now read the
-constraints again after each extraction, so that the input budgets'
-reference pin is the one that sign-off picks. An ECO before that second
-change routed clean but failed sign-off's timing and electrical groups
-(setup -26.4 ps, hold -33.2 ps on one input port, four pins over the slew
-limit) and the project's clock-tree check (spine skew 102.1 ps against
-100 ps); `signoff/pending` lists those figures. The ECO with both changes
-stopped in its incremental global route (`GRT-0232`, congestion) after
-159 hold buffers that the correct reference called for, and at this
-commit `make -C flow top-eco` stops there. Run once past
-that stop from a scratch copy of the flow, it routed clean but read setup
--84.3 ps and hold -48.4 ps on its extraction, below subtrees that the
-clock step had lifted: those changes are judged on a placement estimate
-that the routed wires exceed.
+closing ECO now balances the spine's clock by swapping clock cells between
+RVT, LVT and SLVT, which keeps every wire, so that each change is judged on
+the routed extraction rather than on a placement estimate (25 swaps took
+the spine from 132.3 to 92.9 ps of spread at SS), sets the spine's delay
+chain against the partitions, and puts the spine's reset synchroniser on
+the core synchroniser's leaf. After the route, a slew round on the
+extraction sizes up drivers, splits three long wires with a buffer and one
+clock leaf whose far pins missed the clock slew limit, and a last stage
+mends the remaining setup and hold misses by Vt swaps. The ECO scripts of
+the earlier attempts (lifts, added stages and register moves judged on
+estimates) are replaced; they run at commit `9c6611e`.
 
-The last top of release 1.3 that was signed off is t24, built before the
-fifth repair, on a database that a machine shutdown lost: `SIGNOFF PASS cws_top: 30 passed`, with setup +1.58 ps and
-hold +0.98 ps, where flat timing across the levels and the top's clock
-tree failed (`runs/t24_eco.rst`). t25, the same ECO with the spine's clock
-stage, passed both of those checks but its sign-off run did not finish
+Earlier tops of release 1.3: t24, built before the fifth repair, was
+signed off (`SIGNOFF PASS cws_top: 30 passed`, setup +1.58 ps, hold
++0.98 ps) while flat timing and the top's clock-tree check failed
+(`runs/t24_eco.rst`); t25's sign-off run was cut off by a machine shutdown
 (`runs/t25_eco.rst`).
-
-The routed top of t24:
-
-![cws_top of release 1.3 after routing and its closing ECO, run t24](runs/pictures/cws_top_route_t24.png)
 
 ## Release 1.2
 
@@ -119,40 +125,40 @@ an earlier invocation than its sign-off runs (p11 and t20).
 
 ## Targets and results
 
-Figures are release 1.2's, from the runs p12 and t21 (`make release` at
-commit `4af1bd1` from an empty build folder) unless another run is named
-(`runs/table.rst`); p11 and t20 gave the same figures, and p13 and p14
-repeat the partition's. Release 1.3 is not declared, so its top's figures
-are not in this table; t24's sign-off figures are in `runs/signoff.csv`
-and `runs/t24_eco.rst`. Timing is sign-off's, with extracted parasitics, 5%
-OCV, 10% on the SRAMs and 27 ps of setup uncertainty. Figures that rest on
-the typical-only SRAM views (power, IR drop, paths through an SRAM) are
-estimates.
+Figures are release 1.3's: the partition's from p14 (which repeats p12
+and p13 exactly) and the top's from t26 with its closing ECO, each from
+sign-off or from the project's checks on the final databases
+(`runs/t26_release.rst`, `runs/table.rst`). Release 1.2's figures (p12 and
+t21) are in `runs/t21_release.rst`. Timing is sign-off's, with extracted
+parasitics, 5% OCV, 10% on the SRAMs and 27 ps of setup uncertainty.
+Figures that rest on the typical-only SRAM views (power, IR drop, paths
+through an SRAM) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 0.892 ns (1.121 GHz) | partition met, +19.96 ps at SS; top met, +9.34 ps at SS | p12, t21 |
-| setup and hold, both modes, SS and FF | met with 5% OCV | partition: setup +19.96 ps at SS, hold +11.8 ps at SS and +6.8 ps at FF; top: setup +9.34 ps at SS, hold +25.1 ps at SS and +7.9 ps at FF; flat timing across the levels: setup +9.3 ps at SS, hold +11.8 ps at SS and +6.8 ps at FF, shift mode met, every register timed | p12, t21 |
-| throughput | at least 1,777 pixels per 1,000 cycles | 1,777.8 (sign-off's workload run) | t21 |
-| result latency | at most 16 cycles from the last candidate read | 12 to 15 edges from the bank read and 13 to 16 from the codebook read, partitions 0 to 3 (`scripts/result_latency.py`) | t21 |
-| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 2 to 6 buffers or inverters with even inversion; at most 474.0 ps from the register's clock pin to `u_partition1/wedge_mask[89]` against 540 ps (`scripts/broadcast.tcl`) | t21 |
-| SLVT share | at most 35% of cells at each level | partition 23.2%, top 5.1% of its own cells, 20.7% over the whole (`scripts/slvt_share.tcl`) | p12, t21 |
-| static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS); top alone 1.07% (VDD) and 1.73% (VSS), and with each partition's own drop added 1.35% (VDD) and 2.15% (VSS) at `u_partition2`; sign-off reads 1.38% at peak load against the top's 1.6% share and 0.34% for the partition (`scripts/ir_maps.py`; estimates: typical-only SRAM views) | p12, t21 |
-| SRAM power | 4 mW per 64x256 and 5 mW per 256x128 at full rate | 4.005 mW each 64x256, 5.005 mW each 256x128 (`scripts/sram_power.py`) | p12, t21 |
-| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine; port registers within sign-off's 44.6 ps of the mean | partition: skew 67.0 ps at SS, port registers within 42.0 ps; top: spine skew 82.9 ps at SS (489.5 to 572.4 ps), insertion 515.2 ps (mean); partitions +25.0 to +34.1 ps at SS from the spine's mean; top port registers within 37.4 ps at SS | p12, t21 |
-| scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | 40 chains flushed on both final netlists: partitions 8 of 487 or 488 each, top 6 `clk` chains of 562 or 563 and 2 `pclk` chains of 379, 19,732 scan flops | t21 |
+| core clock | 0.892 ns (1.121 GHz) | partition met, +19.96 ps at SS; top met, +5.21 ps at SS | p14, t26 |
+| setup and hold, both modes, SS and FF | met with 5% OCV | partition: setup +19.96 ps at SS, hold +6.8 ps at FF; top: setup +5.21 ps at SS, hold +13.2 ps at SS and +4.7 ps at FF; flat timing across the levels: setup +20.0 ps at SS, hold +11.4 ps at SS and +4.7 ps at FF, shift mode met, every register timed | p14, t26 |
+| throughput | at least 1,777 pixels per 1,000 cycles | 1,777.8 (sign-off's workload run) | t26 |
+| result latency | at most 16 cycles from the last candidate read | 12 to 15 edges from the bank read and 13 to 16 from the codebook read, partitions 0 to 3 (`scripts/result_latency.py`) | t26 |
+| codebook broadcast | one cycle, wire and buffers only | 112 bits to each partition through 2 to 6 buffers or inverters with even inversion; at most 533.2 ps from the register's clock pin to `u_partition1/wedge_mask[97]` against 540 ps (`scripts/broadcast.tcl`) | t26 |
+| SLVT share | at most 35% of cells at each level | partition 23.2%, top 8.6% of its own cells, 21.1% over the whole (`scripts/slvt_share.tcl`) | p14, t26 |
+| static IR drop | at most 3% at 1.25 times peak load | partition 0.38% (VDD) and 0.42% (VSS); top alone 0.97% (VDD) and 1.73% (VSS), and with each partition's own drop added 1.35% (VDD) and 2.15% (VSS) at `u_partition2`; sign-off reads 1.38% at peak load against the top's 1.6% share and 0.34% for the partition (`scripts/ir_maps.py`; estimates: typical-only SRAM views) | p14, t26 |
+| SRAM power | 4 mW per 64x256 and 5 mW per 256x128 at full rate | 4.005 mW each 64x256, 5.005 mW each 256x128 (`scripts/sram_power.py`) | p14, t26 |
+| clock skew and insertion | own targets: skew at most 100 ps; partitions within 50 ps of the spine; port registers within sign-off's 44.6 ps of the mean | partition: skew 67.0 ps at SS, port registers within 42.0 ps; top: spine skew 89.7 ps at SS (567.0 to 656.7 ps), insertion 611.4 ps (mean); partitions -23.5 to -32.2 ps at SS from the spine's mean; top port registers within 38.5 ps at SS | p14, t26 |
+| scan | every flop but the reset synchronisers on a chain, at most about 1,000 a chain | 40 chains flushed on both final netlists: partitions 8 of 487 or 488 each, top 6 `clk` chains of 562 or 563 and 2 `pclk` chains of 379, 19,732 scan flops | t26 |
 | partition cells | about 26,000 (limit 52,000) | 30,316 after synthesis, 36,520 placed | p12 |
-| top cells | about 14,000 of its own (limit 28,000) | 14,857 after synthesis, 23,454 placed | t21 |
+| top cells | about 14,000 of its own (limit 28,000) | 14,893 after synthesis, 23,503 placed | t26 |
 | partition outline | about 1.6:1 at 53%; die at most 27,600 um2 (goal frozen with the RTL) | 203.0 x 127.4 um core, 1.57:1, 55.1% routed; die 207.36 x 131.76 um, 27,322 um2 | p12 |
 | monitor keep-out | 8 x 8 um, no cells, no M1 to M4 routing | no cell and no M1 to M4 shape inside (floorplan check at route) | p12 |
 | top die | from the partition outline, the spine and the channels | 432 x 356 um: two partitions (207.36 um) and a 10 um channel need 424.72 um across, two rows (131.76 um) and a 90 um spine need 353.52 um, and the rest goes to edge channels of 3.6 and 1.2 um (specification, the top) | t01, t21 |
-| channels | at most 12 um | widest 9.94 um, no cells | t21 |
-| coverage | 90% of lines and branches | top 100% of lines, 282 of 285 branches; partition 100% and 48 of 49 | p12, t21 |
-| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | p12, t21 |
+| channels | at most 12 um | widest 9.94 um, no cells | t26 |
+| coverage | 90% of lines and branches | top 100% of lines and 98.95% of branches; partition 100% and 48 of 49 | p12, t26 |
+| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 (96.7%) and all in control; partition 28 of 30 and 19 of 20 | p12, t26 |
 
 Hold buffers: the partition's flow put in 4,365 after the tree and 526 at
-global route, its closing ECO 52; the top's flow 2,121 and 523, its closing
-ECO 93 (p08 and t16; p09 and t18, and p12 and t21, repeat them). The ten worst setup and
+global route, its closing ECO 52 (p08; p09, p12 and p14 repeat them); release
+1.3's top flow 1,765 and 1,389, its closing ECO 15 and nine Vt swaps to a
+slower flavour (t26). The ten worst setup and
 hold endpoints of each mode and corner are in the flat timing reports
 (`scripts/flat_timing.sh`).
 
@@ -198,6 +204,10 @@ Closed in this state of the repository:
   them (t23);
 - release 1.3's partition: `SIGNOFF PASS` and the release bars (p13, and
   again from an empty build folder in p14);
+- release 1.3's top: `SIGNOFF PASS` with 30 checks on t26 with its closing
+  ECO, its release bars passing with 31 checks, all 13 project checks passing on
+  the final databases (flat timing and the top's clock tree among them) and
+  `make views` built on them;
 - the fifth repair of release 1.3 (`SIZE_ERROR` after a short `rst_n`),
   with its bench cases failing before it and passing after it at 8, 16
   and 32 lanes, and the top's crossings check passing on t26's netlist;
@@ -209,15 +219,10 @@ Closed in this state of the repository:
 
 Open:
 
-- the top of release 1.3: no closing ECO of t26 has yet passed sign-off.
-  The first that routed missed setup (-26.4 ps), hold (-33.2 ps on
-  `s_axis_tdata[128]`), slew (4 pins) and the top's clock-tree check
-  (102.1 ps against 100 ps); the current ECO stops in its incremental
-  global route on congestion (`GRT-0232`). Flat timing across the levels
-  has not passed on a t26 database;
-- the top's release bars, `make views` on release 1.3's top, and one `make
-  release` of release 1.3 from an empty build folder; release 1.3 is not
-  declared until all have passed.
+- one `make release` of release 1.3 from an empty build folder, which
+  builds both levels from the sources in one invocation; it takes about
+  four and a half hours and has not been run. Release 1.3's databases were
+  built stage by stage (`runs/t26_release.rst`).
 
 Known weaknesses found by the mutation runs and by reading the design:
 
@@ -264,10 +269,15 @@ Known weaknesses found by the mutation runs and by reading the design:
   picks (within 0.8 ps on t26's hold miss); input-port paths still keep a
   20 ps hold target in the Vt-swap stage, an allowance from runs in which
   the pin was picked before the extraction;
-- the closing ECO times the nets it makes on a placement estimate: it read
-  the synchronisers' new clock path at 558.7 ps (late, SS) where sign-off's
-  extraction read 621.7 ps after routing (t16), so a clock trim is judged
-  only after routing;
+- the closing ECO's first pass times the nets it makes on a placement
+  estimate (the reset synchroniser's move and the spine's delay stages
+  among them), which routing can exceed by tens of picoseconds on a long
+  wire; its clock balance uses Vt swaps alone, judged on the extraction, and
+  the route's own extraction judges the rest before the last swaps;
+- the closing ECO holds the clock-pin slew at SS, where sign-off's limit is
+  at the typical corner: its 64 ps at SS rests on one measured ratio of
+  1.11 between SS and TT on t26's clock pins, not on a typical-corner
+  session;
 - the project's clock check prints the port registers' spread and the
   clock-pin slew for the record only (sign-off's `clocks` judges them); its
   slew figure reads OpenSTA's `slew_max` property, which on an output port
